@@ -1,0 +1,201 @@
+Placid-GCAL design review
+=========================
+
+The plan was reviewed against the requirements before design work began. Each
+fault below was worked out as a concrete case through the plan and is shown by
+its failing case. The plan was then fixed, and no requirement was eased.
+DR-16 to DR-18 come from a second review of the reset and crossing design.
+
+Each row names the test or run that must cover the case. A name such as
+``resets`` is a testbench run (``+test=resets``). The results are kept in the
+run records, and a row counts as covered only when its run has passed.
+
+Serious
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 32 28
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covering test or run
+   * - DR-1
+     - A lane reads its bank once every four cycles but selects from the SRAM
+       output for four cycles. The kit model drives that output unknown after
+       the read cycle, so 48 of the 64 terms of each numerator are unknown. At
+       ``LANES = 5`` two lanes share a bank and one output cannot hold both
+       words. The broadcast's 256-bit word has the same fault
+     - A 128-bit word register per lane in the SRAM pin channel, loaded by the
+       lane's own read, and a 256-bit word register in the broadcast. Own SRAM
+       models with plain writes, because the kit's 256x128 model ORs a write
+       into the old word and a reloaded half would read old OR new
+     - ``workload`` (bit-exact) and ``halves`` (one half reloaded with
+       different data). ``LANES = 5`` is not run, because the testbench keeps
+       the planned ``LANES = 4``
+   * - DR-2
+     - X converges at iteration 9 and Y at 20, so their final gains sit in
+       different gain SRAMs. The next channel writes both polarizations into one
+       SRAM about 100 cycles into its first iteration. With upstream results
+       holding ``res_in_valid`` high, one polarization's undrained results are
+       overwritten and leave with the new channel's values, unflagged
+     - A role bit per polarization, a drain flag per {SRAM, polarization}, and
+       a stall of any gain write into a flagged region until the drain has
+       passed it
+     - ``drain``, in which X and Y stop at iterations of different parity while
+       ``res_in_valid`` is held high for at least 1,200 cycles. Results
+       bit-exact, stall counted
+   * - DR-3
+     - The last round of iteration ``i`` is updated while iteration ``i + 1``
+       runs. With a short boundary the broadcast reads word 15 (``w`` 60 to 63)
+       before it is written and sends the previous vector. The ``E``
+       accumulator restarts for ``i + 1`` while the last round still needs
+       ``E`` of ``i``
+     - A written flag per weighted-vector word, checked before the broadcast
+       reads it. ``E`` handed to the update unit with each round's numerators
+       through a hold register per polarization
+     - ``boundary``, bit-exact at the shortest boundary the sequencer allows,
+       with an assertion that no weighted-vector word is read before it is
+       written in the current iteration
+   * - DR-4
+     - A core reset alone returned the core's configuration to its defaults
+       (``COPIES = 16``) and, depending on the toggle's parity, never reloaded
+       it, so a copy programmed for 32 copies captured channel 19 together with
+       copy 19. APB reads of core-backed registers were accepted during a core
+       reset
+     - The core asks for the configuration after its reset, and the register
+       file sends it after its own. The load port captures nothing until that
+       transfer has arrived. The core's reset state is synchronized into
+       ``apb_clk`` and core-backed registers answer ``pslverr`` during a core
+       reset
+     - ``resets``, with each reset alone in mid-traffic with ``COPIES = 32``
+       programmed beforehand, and an APB access in the first cycle after each
+       reset ends
+   * - DR-5
+     - A synchronous reset never reaches flops behind a stopped clock gate. The
+       sequencer lowers the enables in the first reset cycle, so gated units
+       keep stale valid state, or unknown state from power-up, and retire it
+       after the reset
+     - The active reset is ORed into every clock-gate enable, and the
+       specification gives a minimum reset pulse that clears the deepest gated
+       pipeline
+     - Four-state reset check that no control output is unknown after reset,
+       and ``resets`` (reset in mid-solve, then a bit-exact solve)
+   * - DR-6
+     - A channel that runs to the limit of 128, or is abandoned at an even
+       iteration, writes its last weighted-vector word to parity 0 up to about
+       100 cycles after its last read. A half handed to the load port at once
+       has the next channel's starting vector overwritten in elements 60 to 63
+     - A half is released only after the last write of its channel, including
+       those of the final and the abandoned iteration. An abandoned iteration
+       writes nothing more once the decision has arrived
+     - ``halves``, with word 0 of an owned channel in the first cycle a half is
+       free, after a channel that ran to the limit of 128 and after one that
+       converged at an odd iteration
+   * - DR-7
+     - An event lasts one core cycle (740.7 ps), and a two-flop synchronizer on
+       the 10 ns ``apb_clk`` sees it with a probability of 7.4%. Binary counters
+       synchronized bit by bit can read 0xFF while stepping from 0x7F to 0x80
+     - Gray-coded event counters in ``core_clk`` that step at most once a
+       cycle, synchronized into ``apb_clk`` under a max-delay bound, with the
+       status bits and ``irq`` formed in ``apb_clk``
+     - ``errors``, with a known number of overrun and malformed channels, counters
+       and ``irq`` exact
+   * - DR-8
+     - An outline of 172 x 344 um with columns of two stacked 256x128 SRAMs
+       (168 um) is 66% utilized only if the cells take 13,900 um2. At the
+       estimated 10,000 um2 the 66% outline is about 163 x 326 um, too short
+       for the stack
+     - One row of sixteen SRAMs along the north edge, in facing pairs of the
+       two halves of one polarization and bank, the lanes in the logic band
+       below their pairs, the update cluster in the middle and the streams
+       across the band on M6
+     - Outline recomputed from the first synthesis at 66%, the floorplan check
+       in CI (utilization, pin sides, macro orientation), and placed timing of
+       the port paths and the SRAM read paths
+   * - DR-16
+     - An APB reset alone returned ``COPIES`` to 16 in mid-stream. On a chip of
+       14 copies the channels with ``c mod 16`` of 14 or 15 then had no owner
+       and no copy counted them, and the limit and ratio reverted as well
+     - ``CTRL.ENABLE`` resets to 0 with the APB domain. After an APB reset
+       alone the core stops capturing at the next channel boundary,
+       ``STATUS.CAPTURE`` shows it, and capture resumes only after software has
+       written the configuration and ``ENABLE``. Software changes ownership
+       only with the stream idle. Still open is a complete channel whose solve
+       starts after the reset, which takes the reset ``ITER_LIMIT`` and
+       ``RATIO`` because both are latched at the solve start
+     - ``resets``
+   * - DR-17
+     - An asynchronous reset assertion drove the synchronous reset inputs
+       untimed. A reset falling near a clock edge could reach flops in
+       different cycles, or make ``vis_out_valid`` metastable toward the
+       running neighbour
+     - Each reset synchronizer's output passes through two plain flops of the
+       same domain, and only their output drives synchronous resets and
+       clock-gate enables, so assertion is timed like release
+     - Timing of the reset paths in sign-off, and ``resets``
+   * - DR-18
+     - A reset of either domain alone created false status events and
+       ``irq``. The register file's last-seen count was cleared against a
+       non-zero counter, a core reset jumped the Gray counter by several bits,
+       and a 16-cycle core reset (11.9 ns) could be missed by a two-flop
+       synchronizer on the 10 ns ``apb_clk``
+     - The core-reset indication is held until ``apb_clk`` acknowledges it.
+       After either reset the register file starts event detection from the
+       settled synchronized counts. It follows them during its own reset and
+       takes them as 0 while the core-reset indication is up
+     - ``resets``
+
+Minor
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 32 28
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covering test or run
+   * - DR-9
+     - Iteration 1 would read the previous channel's gains as its old gains
+     - Iteration 1 uses the constant 1 + 0j
+     - ``workload``, bit-exact first iteration after a channel with other gains
+   * - DR-10
+     - The 32 model words arrive in 32 cycles but the 64-bit model SRAM takes
+       64 writes. Staging them would cost about 2,000 flops in every copy
+     - The model words go straight into the weighted-vector SRAM as the
+       starting vector, and the model SRAM is filled from there in free slots
+     - ``halves``, with back-to-back channels at full rate through the model
+       section, bit-exact
+   * - DR-11
+     - The exact convergence comparison needs more than 64 bits
+     - The reference model uses Python integers
+     - ``limits`` (saturated gains, ``RATIO = 0``)
+   * - DR-12
+     - At full stream rate an owned channel arrives every 33,280 cycles against
+       solves of 136,192. ``COPIES`` of 0 or above 32, a limit of 0 or above 128,
+       and ownership changed during a dump had no defined outcome
+     - The *Placid-GCAL interface* gives the minimum spacing of owned
+       channels and the OVERRUN outcome. Out-of-range writes answer ``pslverr``. Ownership
+       changes only with the stream idle, and limit and ratio are latched per
+       channel
+     - ``errors`` (overrun) and ``regs`` (ranges)
+   * - DR-13
+     - The copy counts at ``LANES`` other than 4 were not given (``LANES = 3``
+       needs 19 copies, not 18)
+     - A table of solve time and copy count by ``LANES`` in the specification
+     - None needed
+   * - DR-14
+     - Defining scan shift by ``test_mode = 1`` holds every clock-gate test
+       enable at 1, so the flow never repairs shift hold on gated registers
+     - The flow's SDC leaves ``test_mode`` and ``scan_en`` free, and the
+       sign-off modes hold them by case analysis
+     - Sign-off hold in the shift mode
+   * - DR-15
+     - A separate clock trunk with many gated branches reached 84 ps of skew on
+       ASAP7, above the 60 ps limit
+     - Every gated clock net is given to the tree builder, and the skew is
+       measured by the project's script
+     - Skew and insertion script at every corner
