@@ -398,6 +398,17 @@ module gcal_regs (
     end else if (cfg_load) begin
       cfg_valid_q <= 1'b1;
       cfg_enable <= hold_enable_q;
+    end
+  end
+
+  // Take the rest of a set only when it enables capture. A set sent after an APB reset alone carries
+  // ENABLE = 0 and reset values, and must not change the settings of channels already captured.
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      cfg_copies <= COPIES_RESET;
+      cfg_iter_limit <= ITER_LIMIT_RESET;
+      cfg_ratio <= RATIO_RESET;
+    end else if (cfg_load && hold_enable_q) begin
       cfg_copies <= hold_copies_q;
       cfg_iter_limit <= hold_iter_limit_q;
       cfg_ratio <= hold_ratio_q;
