@@ -392,9 +392,6 @@ module gcal_regs (
     if (core_rst) begin
       cfg_valid_q <= 1'b0;
       cfg_enable <= 1'b0;
-      cfg_copies <= COPIES_RESET;
-      cfg_iter_limit <= ITER_LIMIT_RESET;
-      cfg_ratio <= RATIO_RESET;
     end else if (cfg_load) begin
       cfg_valid_q <= 1'b1;
       cfg_enable <= hold_enable_q;
