@@ -178,7 +178,9 @@ module gcal_load (
     end
   end
 
-  assign capture_enabled = enable_taken;
+  // Report capture only once the ownership tables match the taken COPIES, so that software which starts the
+  // stream when STATUS.CAPTURE reads 1 never meets the rebuild window.
+  assign capture_enabled = enable_taken & tables_ready;
 
   // Build the ownership tables after every change of COPIES, in 96 cycles: mid_table[v] =
   // 32v mod C, high_table[v] = 1024v mod C and hit[x] = (x mod C == copy_id) for x up to

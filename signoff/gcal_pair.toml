@@ -1,0 +1,45 @@
+include = "signoff/gcal_pair.limits.toml"
+design = "designs/gcal_pair.json"
+
+# where the hardened copy's views stand; -D gcal_views=DIR points elsewhere
+[vars]
+gcal_views = "build/gcal/views"
+
+[files]
+synth = "build/gcal_pair/synth/gcal_pair.v"
+def = "build/gcal_pair/place/gcal_pair.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gcal_pair_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gcal_pair_shift.sdc"]
+
+# hardened copy, written by the macro's own flow
+[[macro]]
+name = "gcal"
+lef = "$gcal_views/gcal.lef"
+gds = "$gcal_views/gcal.gds"
+lib = { slow = "$gcal_views/gcal_ss.lib", typical = "$gcal_views/gcal_tt.lib", fast = "$gcal_views/gcal_ff.lib" }
+
+# SRAMs inside each copy
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.sv"]
+
+# scan is stitched inside each copy by the macro's layout flow; the copy's RTL ties scan_out low
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "each copy's scan chains are swapped and stitched in the macro's own layout flow, after its synthesis"

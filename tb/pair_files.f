@@ -1,0 +1,1 @@
+tb/gcal_pair_tb.sv
