@@ -1,0 +1,20 @@
+# Placid-GCAL pair targets
+
+PAIR_BUILD := build/gcal_pair
+PAIR_RTL_LIST := rtl/files.f
+PAIR_RTL = $(shell sed -e 's,//.*,,' -e 's,\#.*,,' $(PAIR_RTL_LIST) | grep -v '^+')
+
+.PHONY: pair-synth pair-early
+
+# synthesis, with each copy as a black box
+$(PAIR_BUILD)/synth/gcal_pair.v: $(PAIR_RTL_LIST) $(PAIR_RTL) tools/synth_pair.tcl flow/settings.tcl constraints/gcal_pair_func.sdc
+	rm -rf $(PAIR_BUILD)/synth && mkdir -p $(PAIR_BUILD)/synth
+	gatesyn --run-record $(PAIR_BUILD)/synth/run.json tools/synth_pair.tcl $(PAIR_RTL_LIST) $(PAIR_BUILD)/synth $(THREADS) \
+		> $(PAIR_BUILD)/synth.log 2>&1 || { tail -20 $(PAIR_BUILD)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-6]' $(PAIR_BUILD)/synth.log || true
+
+pair-synth: $(PAIR_BUILD)/synth/gcal_pair.v
+
+# early sign-off of the constraints on the synthesized netlist
+pair-early: $(PAIR_BUILD)/synth/gcal_pair.v constraints/gcal_pair_func.sdc constraints/gcal_pair_shift.sdc
+	signoff run signoff/gcal_pair.toml --early $(PAIR_BUILD)/synth/gcal_pair.v --out build/signoff/gcal_pair.early
