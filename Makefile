@@ -1,0 +1,129 @@
+# Placid-GCAL build
+
+TOP := gcal
+BUILD := build/$(TOP)
+SETTINGS := flow/settings.tcl
+RTL_LIST := rtl/files.f
+RTL = $(shell sed -e 's,//.*,,' -e 's,\#.*,,' $(RTL_LIST) | grep -v '^+')
+
+include tools/tools.mk
+include tools/pair.mk
+include tools/checks.mk
+
+.PHONY: all synth floorplan pdn scan place early check-floorplan equivalence image clean FORCE
+all: place
+
+# stage stamps
+# A stamp holds a hash of its stage's input files and of its rows of the settings, and is written again only
+# when that hash changes. Stages depend on stamps, not on dates, so a stage runs again only when the content
+# of its inputs changes.
+settings = grep -E '^set ($(subst $(eval) ,|,$(1)))\(' $(SETTINGS)
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1) && $(call settings,$(2)); } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
+endef
+
+# synthesis
+$(BUILD)/synth.stamp: FORCE
+	@test -f $(RTL_LIST) || { echo "synth: $(RTL_LIST) is missing"; exit 1; }
+	$(call stamp,$(RTL_LIST) $(RTL) tools/synth.tcl constraints/gcal_flow.sdc constraints/gcal_func.sdc,design synth)
+
+$(BUILD)/synth/$(TOP).v: $(BUILD)/synth.stamp
+	rm -rf $(BUILD)/synth && mkdir -p $(BUILD)/synth
+	$(SYNTHESIZE) $(RTL_LIST) $(BUILD)/synth > $(BUILD)/synth.log 2>&1 || { tail -20 $(BUILD)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-6]' $(BUILD)/synth.log || true
+
+synth: $(BUILD)/synth/$(TOP).v
+
+# floorplan: outline, macros, pins, taps
+$(BUILD)/floorplan.stamp: FORCE
+	$(call stamp,$(BUILD)/synth/$(TOP).v flow/floorplan.tcl flow/libraries.tcl constraints/gcal_flow.sdc constraints/gcal_func.sdc,design synth floorplan pdn)
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp $(BUILD)/synth/$(TOP).v
+	GCAL_BUILD=$(BUILD) $(LAYOUT) flow/floorplan.tcl > $(BUILD)/floorplan.log 2>&1 || { tail -20 $(BUILD)/floorplan.log; exit 1; }
+	grep '^floorplan:' $(BUILD)/floorplan.log
+
+floorplan: $(BUILD)/floorplan.odb
+
+# power grid
+$(BUILD)/pdn.stamp: FORCE
+	$(call stamp,$(BUILD)/floorplan.odb flow/pdn.tcl,design floorplan pdn)
+
+$(BUILD)/pdn.odb: $(BUILD)/pdn.stamp $(BUILD)/floorplan.odb
+	GCAL_BUILD=$(BUILD) $(LAYOUT) flow/pdn.tcl > $(BUILD)/pdn.log 2>&1 || { tail -20 $(BUILD)/pdn.log; exit 1; }
+	grep '^pdn:' $(BUILD)/pdn.log
+
+pdn: $(BUILD)/pdn.odb
+
+# scan flop swap
+$(BUILD)/scan.stamp: FORCE
+	$(call stamp,$(BUILD)/pdn.odb flow/scan.tcl,design scan)
+
+$(BUILD)/scan.odb: $(BUILD)/scan.stamp $(BUILD)/pdn.odb
+	GCAL_BUILD=$(BUILD) $(LAYOUT) flow/scan.tcl > $(BUILD)/scan.log 2>&1 || { tail -20 $(BUILD)/scan.log; exit 1; }
+	grep '^scan:' $(BUILD)/scan.log | grep -v 'kept off'
+
+scan: $(BUILD)/scan.odb
+
+# first global placement, for the stitch
+$(BUILD)/gplace.stamp: FORCE
+	$(call stamp,$(BUILD)/scan.odb flow/gplace.tcl,design synth floorplan place)
+
+$(BUILD)/gplace.odb: $(BUILD)/gplace.stamp $(BUILD)/scan.odb
+	GCAL_BUILD=$(BUILD) $(LAYOUT) flow/gplace.tcl > $(BUILD)/gplace.log 2>&1 || { tail -20 $(BUILD)/gplace.log; exit 1; }
+
+# scan stitch by location
+$(BUILD)/stitch.stamp: FORCE
+	$(call stamp,$(BUILD)/gplace.odb flow/stitch.tcl,design scan)
+
+$(BUILD)/stitch.odb: $(BUILD)/stitch.stamp $(BUILD)/gplace.odb
+	GCAL_BUILD=$(BUILD) $(LAYOUT) flow/stitch.tcl > $(BUILD)/stitch.log 2>&1 || { tail -20 $(BUILD)/stitch.log; exit 1; }
+	grep '^stitch:' $(BUILD)/stitch.log
+
+# timing-driven placement, repair and legalization, with reports
+$(BUILD)/place.stamp: FORCE
+	$(call stamp,$(BUILD)/stitch.odb flow/place.tcl flow/report.tcl,design synth floorplan place report)
+
+$(BUILD)/place.odb: $(BUILD)/place.stamp $(BUILD)/stitch.odb
+	GCAL_BUILD=$(BUILD) $(LAYOUT) flow/place.tcl > $(BUILD)/place.log 2>&1 || { tail -20 $(BUILD)/place.log; exit 1; }
+	GCAL_BUILD=$(BUILD) GCAL_STAGE=place $(LAYOUT) flow/report.tcl > $(BUILD)/report.log 2>&1 || { tail -20 $(BUILD)/report.log; exit 1; }
+	cat $(BUILD)/reports/place.rpt
+
+place: $(BUILD)/place.odb
+
+# layout picture
+$(BUILD)/place.png: $(BUILD)/place.odb
+	QT_QPA_PLATFORM=offscreen GCAL_DEF=$(BUILD)/place.def GCAL_IMAGE=$@ openroad -exit -no_init flow/image.tcl > $(BUILD)/image.log 2>&1
+
+image: $(BUILD)/place.png
+
+# checks
+check-floorplan: $(BUILD)/place.odb
+	GCAL_BUILD=$(BUILD) $(LAYOUT) flow/check_floorplan.tcl
+
+early: $(BUILD)/place.odb
+	$(EARLY) $(BUILD)/place.def --out $(BUILD)/early
+
+equivalence: $(BUILD)/synth/$(TOP).v
+	$(CHECK_EQUIVALENCE)
+
+clean:
+	rm -rf $(BUILD)
+
+# project test command
+# It runs the model's tests, the function checks of both levels, the flow at full size as far as it goes, the
+# equivalence check, the early sign-off of both levels and the own checks. Any failure stops it.
+SIGNOFF_RUN = signoff run -j $(THREADS)
+
+.PHONY: check check-model check-function
+check-model:
+	python3 model/make_cases.py --check
+	python3 -m pytest model -q
+
+check-function:
+	$(SIGNOFF_RUN) signoff/gcal.toml --only lock,design,bench,coverage,mutants --out build/signoff/gcal.function
+	$(SIGNOFF_RUN) signoff/gcal_pair.toml --only lock,design,bench --out build/signoff/gcal_pair.function
+
+check: check-model check-function place check-floorplan equivalence early pair-early reset-x scan-shift
+	@echo "check: every step passed"

@@ -1,0 +1,87 @@
+# Placid-GCAL power grid
+
+source flow/libraries.tcl
+set build $::env(GCAL_BUILD)
+read_db $build/floorplan.odb
+
+# supplies
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid
+# Rails on M1 and M2 follow the rows. Straps on M5 and M6 run over the whole macro, SRAMs included. The M6
+# straps reach the die edge and are the supply pins for the chip's grid above, at twice the kit's usual pitch
+# to leave M6 tracks for the two streams.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width $pdn(rail_width) -followpins
+add_pdn_stripe -grid core -layer M2 -width $pdn(rail_width) -followpins
+add_pdn_stripe -grid core -layer M5 -width $pdn(m5_width) -spacing $pdn(m5_spacing) -pitch $pdn(m5_pitch) -offset $pdn(m5_offset)
+add_pdn_stripe -grid core -layer M6 -width $pdn(m6_width) -spacing $pdn(m6_spacing) -pitch $pdn(m6_pitch) -offset $pdn(m6_offset) \
+    -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# SRAM grid
+# The SRAM supplies are M4 bars across each macro. The core's M5 straps cross them and drop vias onto them.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $design(rams) -halo [lrepeat 4 $floorplan(halo)]
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+
+# keep routing off the abutting edges
+# Two copies abut west to east. Signal wires stay a little over half the least spacing inside those edges, on
+# every routing layer; on M6 the stream pins and the supply straps, which meet their twins in the next copy,
+# keep their place at the edge.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+set die [$block getDieArea]
+set keepout [expr {round($floorplan(edge_keepout) * $dbu)}]
+set edge_layers {}
+for {set level 1} {$level <= [[$tech findLayer $floorplan(max_layer)] getRoutingLevel]} {incr level} {
+    lappend edge_layers [$tech findRoutingLayer $level]
+}
+foreach layer $edge_layers {
+    set busy {}
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[$box getTechLayer] eq $layer} { lappend busy [$box yMin] [$box yMax] }
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box getTechLayer] eq $layer && ([$box xMin] <= [$die xMin] || [$box xMax] >= [$die xMax])} {
+                    lappend busy [$box yMin] [$box yMax]
+                }
+            }
+        }
+    }
+    set clear [expr {[$layer getSpacing] + $keepout}]
+    set spans {}
+    foreach {low high} $busy { lappend spans [list [expr {$low - $clear}] [expr {$high + $clear}]] }
+    set at [$die yMin]
+    foreach span [lsort -integer -index 0 $spans] {
+        lassign $span low high
+        if {$low > $at} {
+            odb::dbObstruction_create $block $layer [$die xMin] $at [expr {[$die xMin] + $keepout}] $low
+            odb::dbObstruction_create $block $layer [expr {[$die xMax] - $keepout}] $at [$die xMax] $low
+        }
+        set at [expr {max($at, $high)}]
+    }
+    if {$at < [$die yMax]} {
+        odb::dbObstruction_create $block $layer [$die xMin] $at [expr {[$die xMin] + $keepout}] [$die yMax]
+        odb::dbObstruction_create $block $layer [expr {[$die xMax] - $keepout}] $at [$die xMax] [$die yMax]
+    }
+}
+
+# save
+write_db $build/pdn.odb
+write_def $build/pdn.def
+puts "pdn: done"
