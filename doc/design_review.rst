@@ -55,9 +55,11 @@ Serious
      - A written flag per weighted-vector word, checked before the broadcast
        reads it. ``E`` handed to the update unit with each round's numerators
        through a hold register per polarization
-     - ``boundary``, bit-exact at the shortest boundary the sequencer allows,
-       with an assertion that no weighted-vector word is read before it is
-       written in the current iteration
+     - ``odd``, whose last channel (``parity``, 9 and 16 iterations) is solved
+       alone with the streams quiet, so every boundary is the shortest the
+       sequencer allows, bit-exact. The sequencer's assertion that no
+       weighted-vector word is read before it is written in the current
+       iteration is active in this and every other run
    * - DR-4
      - A core reset alone returned the core's configuration to its defaults
        (``COPIES = 16``) and, depending on the toggle's parity, never reloaded
@@ -118,14 +120,20 @@ Serious
      - An APB reset alone returned ``COPIES`` to 16 in mid-stream. On a chip of
        14 copies the channels with ``c mod 16`` of 14 or 15 then had no owner
        and no copy counted them, and the limit and ratio reverted as well
-     - ``CTRL.ENABLE`` resets to 0 with the APB domain. After an APB reset
-       alone the core stops capturing at the next channel boundary,
-       ``STATUS.CAPTURE`` shows it, and capture resumes only after software has
-       written the configuration and ``ENABLE``. Software changes ownership
-       only with the stream idle. Still open is a complete channel whose solve
-       starts after the reset, which takes the reset ``ITER_LIMIT`` and
-       ``RATIO`` because both are latched at the solve start
-     - ``resets``
+     - ``CTRL.ENABLE`` resets to 0 with the APB domain, and a set that
+       carries ``ENABLE = 0`` changes only ``ENABLE`` in the core. After an APB
+       reset alone the core stops capturing at the next channel boundary,
+       ``STATUS.CAPTURE`` shows it, and a channel already captured or being
+       solved keeps the ``ITER_LIMIT`` and ``RATIO`` programmed before the
+       reset. Capture resumes only after software has written the
+       configuration and ``ENABLE`` and ``STATUS.CAPTURE`` reads 1. Software
+       changes ownership only with the stream idle. The residual case of the
+       second review, a complete channel whose solve starts after the reset and
+       took the reset ``ITER_LIMIT`` and ``RATIO``, is fixed by this
+     - ``resets``, with a channel complete under ``ITER_LIMIT = 2`` before an
+       APB reset and solved after it, bit-exact, an owned channel after the
+       reset that is neither captured nor counted, and capture again only after
+       ``ENABLE = 1`` and ``STATUS.CAPTURE = 1``
    * - DR-17
      - An asynchronous reset assertion drove the synchronous reset inputs
        untimed. A reset falling near a clock edge could reach flops in
@@ -178,10 +186,13 @@ Minor
        solves of 136,192. ``COPIES`` of 0 or above 32, a limit of 0 or above 128,
        and ownership changed during a dump had no defined outcome
      - The *Placid-GCAL interface* gives the minimum spacing of owned
-       channels and the OVERRUN outcome. Out-of-range writes answer ``pslverr``. Ownership
-       changes only with the stream idle, and limit and ratio are latched per
-       channel
-     - ``errors`` (overrun) and ``regs`` (ranges)
+       channels and the OVERRUN outcome. Out-of-range writes answer
+       ``pslverr``. Ownership changes only with the stream idle, and owned
+       traffic starts once ``STATUS.CAPTURE`` reads 1, which the core raises
+       only when its ownership tables match ``COPIES``. Limit and ratio are
+       latched per channel
+     - ``errors`` (overrun), ``regs`` (ranges), and every run, which starts
+       owned traffic as soon as ``STATUS.CAPTURE`` reads 1
    * - DR-13
      - The copy counts at ``LANES`` other than 4 were not given (``LANES = 3``
        needs 19 copies, not 18)

@@ -523,7 +523,7 @@ in full, so an address with ``apb_paddr[1:0]`` other than 0 is unmapped.
      - 0 (sticky bits)
      - [0] ``OVERRUN``, [1] ``MALFORMED``, [2] ``SOLVED``, [3] ``STALL``, sticky
        and cleared by writing 1. [8] ``CORE_RESET`` and [9] ``CAPTURE``, live
-       and read-only
+       and read-only (see `Configuration`_)
    * - 0x018
      - ``IRQ_ENABLE``
      - RW
@@ -577,28 +577,45 @@ Configuration
 ``CTRL``, ``COPIES``, ``ITER_LIMIT`` and ``RATIO`` are copied into the core as
 one set. The register file sends the set after every accepted write to any of
 them, after its own reset, and when the core asks for it after a core reset.
-Reading these registers returns the register file's values, and
-``STATUS.CAPTURE`` shows the ``ENABLE`` value that the core is using.
+Reading these registers returns the register file's values, which after an APB
+reset are not the values that the core uses for channels already captured.
+
+A set that carries ``ENABLE = 1`` replaces all four values in the core. A set
+that carries ``ENABLE = 0`` changes only ``ENABLE``, and ``COPIES``,
+``ITER_LIMIT`` and ``RATIO`` keep the values of the last set that carried
+``ENABLE = 1``. A value that you write while ``CTRL.ENABLE`` is 0 therefore
+reaches the core with the set that sets ``ENABLE``. While ``CTRL.ENABLE`` is 1,
+the core holds a written set within six ``apb_clk`` cycles after the access
+phase of the write.
 
 The core takes ``ENABLE`` and ``COPIES`` at the next channel boundary, so a
 channel in capture is always completed under the ownership that started it.
-``ITER_LIMIT`` and ``RATIO`` are latched for each channel when its solve starts
-and hold for the whole solve. The ratio is ``RATIO / 2^20``, and the
-convergence test that uses it is given in the design specification, section
-"The solve".
+``ITER_LIMIT`` and ``RATIO`` are latched for each channel from the core's values
+when its solve starts, and hold for the whole solve. The ratio is
+``RATIO / 2^20``, and the convergence test that uses it is given in the design
+specification, section "The solve".
 
-The core holds a written set within six ``apb_clk`` cycles after the access
-phase of the write. When it takes a new value of ``COPIES``, it rebuilds its
-ownership tables for 66 ``core_clk`` cycles and owns no channel in that time,
-although ``STATUS.CAPTURE`` may already read 1. A word 0 in that time is only
-forwarded.
+When the core takes a new value of ``COPIES``, it rebuilds its ownership tables
+in about 96 ``core_clk`` cycles and owns no channel in that time. A word 0 in
+that time is only forwarded. ``STATUS.CAPTURE`` reads 1 only while the core
+holds ``ENABLE = 1`` and its ownership tables match the ``COPIES`` it has taken,
+so a 1 means that the copy owns its channels. The bit reaches ``apb_clk``
+through a two-flop synchronizer.
 
 The hardware applies an ownership change without splitting a channel. The
 copies of a row take the change at different channel boundaries, though, so a
-channel may get two owners or none during the change. You must therefore change
-``COPIES`` and ``ENABLE`` only while the visibility stream is idle, and start
-owned traffic no earlier than 12 ``apb_clk`` cycles after the last such write.
-A new ``ITER_LIMIT`` or ``RATIO`` can be written at any time.
+channel may get two owners or none during the change. You must therefore
+change ownership only while the visibility stream is idle, in this order:
+
+#. Write ``CTRL = 0`` and wait until ``STATUS.CAPTURE`` reads 0.
+#. Write ``COPIES``, ``ITER_LIMIT`` and ``RATIO``.
+#. Write ``CTRL = 1`` and wait until ``STATUS.CAPTURE`` reads 1.
+#. Start the stream of owned channels.
+
+In a row of copies, step 4 waits until every copy reads ``STATUS.CAPTURE = 1``.
+A new ``ITER_LIMIT`` or ``RATIO`` alone does not change ownership and can be
+written while ``ENABLE`` is 1 at any time. It applies to every solve that
+starts after the core holds it.
 
 Status and interrupt
 ~~~~~~~~~~~~~~~~~~~~
@@ -713,34 +730,46 @@ access to a ``COUNT`` register answers ``apb_pslverr``. The register file takes 
 ``STATUS.CORE_RESET`` is 1 and looks for events again only when it falls, so
 the counters' return to 0 sets no sticky bit and raises no ``irq``. An event
 that occurs after the core has left reset but before ``STATUS.CORE_RESET``
-falls sets its sticky bit when it falls. The register file sends the
-configuration when the core asks for it, so you need not rewrite it. The copy
-captures again within six ``apb_clk`` cycles after ``STATUS.CORE_RESET``
-falls, and 66 ``core_clk`` cycles later if ``COPIES`` is not 16. You must
-treat the channels that were in flight during the reset as lost.
+falls sets its sticky bit when it falls. You must treat the channels that were
+in flight during the reset as lost.
+
+The register file sends the configuration when the core asks for it, so you
+need not rewrite it. ``STATUS.CAPTURE`` reads 0 from the start of the core reset
+until the copy captures again. If ``CTRL.ENABLE`` is 1, the set restores all
+four values, the core rebuilds its ownership tables, and ``STATUS.CAPTURE``
+rises when they match ``COPIES``. If ``CTRL.ENABLE`` is 0, the set changes only
+``ENABLE``, and the core keeps the reset values of ``COPIES``, ``ITER_LIMIT`` and
+``RATIO`` until a set with ``ENABLE = 1`` arrives.
 
 APB reset alone
 ~~~~~~~~~~~~~~~
 
 Every register returns to its reset value, ``irq`` falls, and ``ENABLE``
-becomes 0. The register file then sends the reset configuration to the core.
-The core completes a capture in progress, because it takes ``ENABLE`` only at a
-channel boundary, and then captures no further channel. ``STATUS.CAPTURE``
-falls to 0 at that point. A solve in progress keeps the ``ITER_LIMIT`` and
-``RATIO`` it latched. A complete channel whose solve starts after the reset
-set has arrived, including one captured before the reset, is solved with the
-reset values (128 and 0x0100). All results leave normally.
+becomes 0. The register file then sends a set with ``ENABLE = 0``, which
+changes only ``ENABLE`` in the core. The core completes a capture in progress,
+because it takes ``ENABLE`` only at a channel boundary, and then captures no
+further channel. ``STATUS.CAPTURE`` falls to 0 at that point.
+
+``COPIES``, ``ITER_LIMIT`` and ``RATIO`` keep in the core the values that were
+programmed before the reset. A channel being solved, a channel complete and
+waiting for its solve, and a channel whose capture completes after the reset
+are therefore all solved with the ``ITER_LIMIT`` and ``RATIO`` programmed
+before the reset, although the registers read their reset values. All results
+leave normally.
 
 The streams keep flowing through the copy, and the event counters keep
 counting. The register file follows the synchronized counts during its reset
 and looks for events only after it, so the reset creates no sticky bit. Events
 that occur during the reset are counted in ``COUNT_*`` but set no sticky bit.
 
-Capture resumes only when software has written ``COPIES``, ``ITER_LIMIT``,
-``RATIO`` and ``IRQ_ENABLE`` again and then ``CTRL.ENABLE = 1``. Because this
-changes ownership, software must do it while the stream is idle. No channel is
-counted while ``ENABLE`` is 0, so the channels that arrive between the reset
-and the new ``ENABLE`` are missed without an event.
+Capture resumes only when you have written ``COPIES``, ``ITER_LIMIT``,
+``RATIO`` and ``IRQ_ENABLE`` again, then ``CTRL.ENABLE = 1``, and
+``STATUS.CAPTURE`` reads 1. Values written before ``ENABLE`` stay in the
+register file and reach the core with the set that sets ``ENABLE``. Because
+this changes ownership, you must follow the order given in `Configuration`_
+with the stream idle. No channel is counted while ``ENABLE`` is 0, so the
+channels that arrive between the reset and the return of ``STATUS.CAPTURE``
+are missed without an event.
 
 
 Conflicting requests
@@ -767,19 +796,33 @@ states that the order is free.
      - Captured if it arrives no earlier than one cycle before the release
        edge, which lies five to eight cycles before the first result word of
        the released channel appears on ``res_out_*``
-   * - Write of ``ENABLE`` or ``COPIES`` during a capture
+   * - Set that changes ``ENABLE`` or ``COPIES`` in the core, arriving during
+       a capture
      - Taken at the end of that capture
+   * - Write of ``COPIES``, ``ITER_LIMIT`` or ``RATIO`` while ``CTRL.ENABLE``
+       is 0
+     - Kept in the register file. The core keeps its values and takes the new
+       ones with the set that sets ``ENABLE``
    * - Word 0 of an owned channel while the ownership tables are rebuilt
-     - Forwarded only, not counted
-   * - Configuration set arriving in the same cycle as word 0 of an owned
-       channel with no capture open
-     - Order free. The channel is captured under either the old or the new set,
-       never a mix
-   * - Write of ``ITER_LIMIT`` or ``RATIO`` within six ``apb_clk`` cycles
-       before the start of a solve
+     - Forwarded only, not counted. ``STATUS.CAPTURE`` reads 0 for the rebuild,
+       delayed by its synchronizer
+   * - Set sent after an APB reset alone, or at the core's request after a
+       core reset, arriving in the same cycle as word 0 of an owned channel
+       with no capture open
+     - Order free. The word is handled under either the old or the new set,
+       never a mix. After a core reset the old set captures nothing
+   * - Software write that changes ``ENABLE`` or ``COPIES`` while words of
+       owned channels arrive
+     - Not allowed (see `Configuration`_). The outcome for a word 0 that meets
+       the new set is not specified
+   * - Write of ``ITER_LIMIT`` or ``RATIO`` with ``ENABLE = 1`` within six
+       ``apb_clk`` cycles before the start of a solve
      - Order free. The solve uses either the old or the new set, never a mix
+   * - APB reset while a channel is captured, complete or being solved
+     - The channel is solved with the ``ITER_LIMIT`` and ``RATIO`` programmed
+       before the reset, and its results leave normally
    * - Several configuration writes in quick succession
-     - The core ends with the last written set. An intermediate set may or may
+     - The core ends as the last set leaves it. An intermediate set may or may
        not be taken at a boundary in between
    * - ``STATUS`` write of 1 to a bit in the cycle in which its event is
        detected

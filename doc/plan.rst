@@ -286,10 +286,10 @@ Load port
        its valid bit is reset
    * - F + 1
      - The capture register takes the word. In parallel the channel number is
-       folded into a residue of ``COPIES`` (a sum of ``2^k mod COPIES`` over its
-       set bits)
+       folded into a value below 94 with the same residue modulo ``COPIES``
+       (its bits [4:0] plus the table entries of bits [9:5] and [14:10])
    * - F + 2
-     - The residue is finished and ownership is registered. The word is checked
+     - Ownership is looked up in the hit table and registered. The word is checked
        against the expected channel and index (MALFORMED) and, if accepted,
        taken into the write register with its diagonal element zeroed. A word
        0 becomes pending
@@ -299,11 +299,15 @@ Load port
        visibility word is written into SRAM {half, pol, ``p mod 4``} at
        {``p div 4``, k}
 
-The ownership tables (``2^k mod COPIES`` for ``k`` below 15, ``32h mod COPIES``
-and the 64-entry hit table of ``x mod COPIES == copy_id``) are rebuilt in 66
-cycles whenever the load port takes a new value of ``COPIES``, and no channel
-is owned until they are complete. The load port takes ``ENABLE`` and
-``COPIES`` in every cycle in which it neither captures nor resolves a word 0.
+The ownership tables (``32v mod COPIES`` and ``1024v mod COPIES`` for ``v``
+below 32, and the 94-entry hit table of ``x mod COPIES == copy_id``) are
+rebuilt in 96 cycles whenever the load port takes a new value of ``COPIES``,
+and no channel is owned until they are complete. The load port takes
+``ENABLE`` and ``COPIES`` in every cycle in which it neither captures nor
+resolves a word 0. The capture indication that the register file shows as
+``STATUS.CAPTURE`` is the taken ``ENABLE`` qualified by tables that match the
+taken ``COPIES``, so software that starts owned traffic when the bit reads 1
+never meets a rebuild.
 
 The X half of a model pair waits in a 128-bit register. When the Y half is
 accepted, the 256-bit word is written into the parity-0 word ``k`` of the half's
@@ -582,10 +586,23 @@ has arrived, so neither side depends on the toggle's parity. The core takes
 ``ENABLE`` and ``COPIES`` at a channel boundary and latches ``ITER_LIMIT`` and
 ``RATIO`` per channel at its solve start.
 
-``CTRL.ENABLE`` resets to 0 with the APB domain. An APB reset alone therefore
-stops capture at the next channel boundary, instead of silently changing
-ownership to the reset value of ``COPIES`` in mid-stream, and capture resumes
-only after software has written the configuration and ``ENABLE`` again.
+The core's shadow takes ``COPIES``, ``ITER_LIMIT`` and ``RATIO`` only from a set
+that carries ``ENABLE = 1``. A set with ``ENABLE = 0`` changes ``ENABLE``
+alone, and the other three keep the values of the last set that enabled
+capture. ``CTRL.ENABLE`` resets to 0 with the APB domain, so the set sent after
+an APB reset alone stops capture at the next channel boundary, instead of
+silently changing ownership to the reset value of ``COPIES`` in mid-stream. A
+channel already captured, or being solved, is solved with the ``ITER_LIMIT``
+and ``RATIO`` programmed before the reset. Capture resumes only after software
+has written the configuration and set ``ENABLE``, and the new values reach the
+core with that set.
+
+Software changes ownership only while the stream is idle. It clears
+``ENABLE``, waits until ``STATUS.CAPTURE`` reads 0, writes ``COPIES``,
+``ITER_LIMIT`` and ``RATIO``, sets ``ENABLE`` and waits until
+``STATUS.CAPTURE`` reads 1 before the first owned channel. The bit rises only
+after the ownership tables of the new ``COPIES`` are complete, about 96
+``core_clk`` cycles after the core has taken it, so no fixed wait is needed.
 
 The status events are counted in ``core_clk`` by 8-bit Gray-coded counters
 that step at most once a cycle. Each counter is synchronized into ``apb_clk``
@@ -895,7 +912,7 @@ share, the clock tree and the SLVT share are estimates until the first
 synthesis and layout, and every figure that depends on the SRAM timing is an
 estimate, because the SRAM Liberty views are typical only.
 
-The RTL differs from the plan in four points, none of which breaks a limit of
+The RTL differs from the plan in three points, none of which breaks a limit of
 the specification:
 
 * The iteration boundary costs 28 cycles inside round 0 rather than a gap
@@ -904,9 +921,6 @@ the specification:
   for the previous channel's words to be queued, and not at the last write
   alone. With a blocked result stream the finished solve waits (a STALL event)
   and its half stays busy.
-* After the core takes a new ``COPIES`` value it owns no channel for 66 cycles
-  while the ownership tables are rebuilt, and ``STATUS.CAPTURE`` can already
-  read 1 in that time.
 * ``E`` is not handed to the update unit with each round's numerators. The
   denominator is formed from the broadcast's energy register at dispatch, and
   the front end holds back the last group of each round until the earlier

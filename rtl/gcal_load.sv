@@ -85,6 +85,7 @@ module gcal_load (
   logic [6:0]   table_step;
   logic [4:0]   table_count;
   logic         tables_ready;
+  logic         copies_change;
 
   logic [6:0]   folded_d;
   logic [6:0]   folded;
@@ -178,9 +179,17 @@ module gcal_load (
     end
   end
 
+  assign copies_change = state == IDLE && cfg_valid && cfg_copies != copies_taken;
+
   // Report capture only once the ownership tables match the taken COPIES, so that software which starts the
-  // stream when STATUS.CAPTURE reads 1 never meets the rebuild window.
-  assign capture_enabled = enable_taken & tables_ready;
+  // stream when STATUS.CAPTURE reads 1 never meets the rebuild window. The flop keeps the synchronizer's
+  // input free of glitches.
+  always_ff @(posedge clk) begin
+    if (rst)
+      capture_enabled <= 1'b0;
+    else
+      capture_enabled <= enable_taken & tables_ready;
+  end
 
   // Build the ownership tables after every change of COPIES, in 96 cycles: mid_table[v] =
   // 32v mod C, high_table[v] = 1024v mod C and hit[x] = (x mod C == copy_id) for x up to
@@ -210,7 +219,7 @@ module gcal_load (
   end
 
   always_ff @(posedge clk) begin
-    if (rst || table_copies != copies_taken)
+    if (rst || copies_change || table_copies != copies_taken)
       tables_ready <= 1'b0;
     else if (table_busy && table_step == 7'd95)
       tables_ready <= 1'b1;

@@ -549,8 +549,11 @@ module gcal_tb;
     note($sformatf("counts overrun %0d malformed %0d solved %0d stall %0d", overrun, malformed, solved, rdata));
   endtask
 
-  // configuration
+  // Change ownership with the stream idle, and start owned traffic only once CAPTURE reads 1, because the
+  // core owns nothing while it rebuilds its ownership tables.
   task automatic configure(input int copies, input int limit, input int ratio, input logic [3:0] irq_enable);
+    apb_write(ADDR_CTRL, 32'h0);
+    wait_status(STATUS_CAPTURE, 32'h0, 200, "CAPTURE low after ENABLE cleared");
     apb_write(ADDR_COPIES, 32'(copies));
     apb_write(ADDR_LIMIT, 32'(limit));
     apb_write(ADDR_RATIO, 32'(ratio));
@@ -597,8 +600,8 @@ module gcal_tb;
             note($sformatf("ITER_LIMIT %0d RATIO %0d for channel %0d", limit, ratio, entry_chan[id]));
             if (limit != prog_limit) apb_write(ADDR_LIMIT, 32'(limit));
             if (ratio != prog_ratio) apb_write(ADDR_RATIO, 32'(ratio));
-            // let the set cross into the core
-            apb_idle(4);
+            // Wait out the six-cycle bound for a set to reach the core, since no register shows its arrival.
+            apb_idle(6);
           end
         end
       end
@@ -798,6 +801,7 @@ module gcal_tb;
   task automatic test_resets();
     int lim1, lim2, zero_den, rand5;
     int id;
+    int waiting;
     logic [31:0] rdata;
     logic error;
     int solved;
@@ -906,13 +910,17 @@ module gcal_tb;
     irq_must_be_low = 1'b1;
     check_irq(4'hF);
 
-    // APB reset during a solve
+    // APB reset while rand5 is solved and a channel under ITER_LIMIT 2 waits for its solve
     send_owned(163, rand5, 0, 1'b1, id);
-    core_wait(2000);
+    send_owned(195, lim2, 0, 1'b1, waiting);
+    checks++;
+    if (prog_limit != case_limit[lim2])
+      fail($sformatf("resets: ITER_LIMIT %0d programmed before the APB reset, expected %0d", prog_limit,
+                     case_limit[lim2]));
     apb_lock.get(1);
     apb_align();
     apb_rst_n = 1'b0;
-    note("apb_rst_n asserted during a solve");
+    note("apb_rst_n asserted during a solve, lim2 complete and waiting under ITER_LIMIT 2");
 
     // the register file enters reset through its synchronizer, so access it after four cycles
     repeat (4) @(posedge apb_clk);
@@ -942,26 +950,39 @@ module gcal_tb;
     checks++;
     if (irq !== 1'b0) fail("irq: expected 0 after APB reset");
 
-    // the captured channel is solved and leaves normally
-    wait_results(solve_cycles(rand5), "solve across APB reset");
+    // An owned channel while both halves are busy would overrun if the copy still captured.
+    send_words(227, lim1, 0, CHANNEL_WORDS - 1, 0);
+    checks++;
+    if (entry_state[id] != ENTRY_PENDING)
+      fail("resets: rand5 results left before the reset set could reach the core, so lim2 did not wait across it");
     apb_idle(10);
-    apb_check(ADDR_STATUS, 32'h4);
-    apb_check(ADDR_COUNT_SOLVED, 32'd2);
-
-    // no capture while ENABLE is 0
-    send_words(195, lim1, 0, CHANNEL_WORDS - 1, 0);
-    core_wait(3000);
     apb_check(ADDR_COUNT_OVERRUN, 32'd0);
 
-    // reprogram and capture again
+    // the waiting channel is solved with ITER_LIMIT 2, bit-exact, and both leave normally
+    wait_results(solve_cycles(rand5) + solve_cycles(lim2), "solves across APB reset");
+    apb_idle(10);
+    apb_check(ADDR_STATUS, 32'h4);
+    apb_check(ADDR_COUNT_SOLVED, 32'd3);
+
+    // configuration written while ENABLE is 0 does not restart capture
+    apb_write(ADDR_COPIES, 32'd32);
+    apb_write(ADDR_LIMIT, 32'd128);
+    apb_write(ADDR_RATIO, 32'd256);
+    apb_idle(20);
+    apb_check(ADDR_STATUS, 32'h4);
+    send_words(259, lim1, 0, CHANNEL_WORDS - 1, 0);
+    core_wait(3000);
+    apb_check(ADDR_COUNT_OVERRUN, 32'd0);
+    apb_check(ADDR_COUNT_SOLVED, 32'd3);
+
+    // set ENABLE and capture again once CAPTURE reads 1
     configure(32, 128, 256, 4'h0);
-    send_owned(227, lim1, 0, 1'b1, id);
+    send_owned(291, lim1, 0, 1'b1, id);
     wait_results(20000, "after reprogramming");
 
-    // APB reset during a load: the capture completes and is solved. The channel converges within the limit
-    // and ratio of both the programmed and the reset set, so either set gives the same result.
+    // APB reset during a load: the capture completes and is solved with the set programmed before the reset
     fork
-      send_owned(259, zero_den, 0, 1'b1, id);
+      send_owned(323, zero_den, 0, 1'b1, id);
       begin
         core_wait(1200);
         apb_lock.get(1);
@@ -982,11 +1003,11 @@ module gcal_tb;
       end
     join
     wait_status(STATUS_CAPTURE, 32'h0, 200, "CAPTURE low after the load in APB reset");
-    send_words(291, lim1, 0, CHANNEL_WORDS - 1, 0);
+    send_words(355, lim1, 0, CHANNEL_WORDS - 1, 0);
     wait_results(20000, "channels across the second APB reset");
     res_mode = RES_IDLE;
     apb_idle(10);
-    solved = 4;
+    solved = 5;
     check_counts(0, 0, solved, 0, 0);
   endtask
 
