@@ -257,6 +257,7 @@ module gcal #(
   gcal_bcast u_bcast (
     .clk             (core_clk),
     .rst             (core_rst),
+    .rst_pin_n       (core_rst_n),
     .tok_valid       (tok_valid),
     .tok_q           (tok_q),
     .tok_first_round (tok_first_round),
@@ -279,6 +280,7 @@ module gcal #(
   gcal_seq #(.LANES(LANES)) u_seq (
     .clk                (core_clk),
     .rst                (core_rst),
+    .rst_pin_n          (core_rst_n),
     .slot               (slot),
     .cfg_iter_limit     (cfg_iter_limit),
     .cfg_ratio          (cfg_ratio),

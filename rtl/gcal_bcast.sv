@@ -3,6 +3,9 @@
 module gcal_bcast (
   input  logic         clk,
   input  logic         rst,
+  // The checks also wait for the reset pin, because rst is not yet defined
+  // in the cycles before the first reset reaches the synchronizer.
+  input  logic         rst_pin_n,
 
   // front-end token
   input  logic [1:0]   tok_valid,
@@ -79,7 +82,7 @@ module gcal_bcast (
 
   // Check that the slots keep the users apart
   always_ff @(posedge clk) begin
-    if (!rst)
+    if (!rst && rst_pin_n)
       assert ($countones({rd_en, wb_wr_en, ld_wr_en, ld_rd_en}) <= 1)
         else $error("weighted-vector SRAM requested by two users in one cycle");
   end

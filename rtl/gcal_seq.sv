@@ -7,6 +7,9 @@ module gcal_seq
 ) (
   input  logic                       clk,
   input  logic                       rst,
+  // The checks also wait for the reset pin, because rst is not yet defined
+  // in the cycles before the first reset reaches the synchronizer.
+  input  logic                       rst_pin_n,
   output logic [1:0]                 slot,
 
   // configuration
@@ -173,7 +176,7 @@ module gcal_seq
   logic [1:0]               at_last;
   logic                     scan_pol;
   logic [3:0]               scan_j;
-  logic [3:0]               scan_lane;
+  logic [LANE_BITS-1:0]     scan_lane;
   logic [6:0]               scan_row;
   logic                     scan_present;
   logic                     scan_wait_decision;
@@ -190,7 +193,7 @@ module gcal_seq
   // dispatch pipeline
   logic                     d0_go;
   logic                     d0_pol;
-  logic [3:0]               d0_lane;
+  logic [LANE_BITS-1:0]     d0_lane;
   logic [5:0]               d0_p;
   logic                     d0_cur;
   logic                     d0_first_iter;
@@ -466,7 +469,7 @@ module gcal_seq
 
   // Check that the broadcast never reads a word before it is written
   always_ff @(posedge clk) begin
-    if (!rst && wv_rd_en) begin
+    if (!rst && rst_pin_n && wv_rd_en) begin
       for (int pol = 0; pol < 2; pol++)
         assert (!tok_valid[pol] || wflag[s0_par][pol][tok_q[5:2]])
           else $error("weighted-vector word %0d of polarization %0d read before it was written", tok_q[5:2], pol);
@@ -516,10 +519,10 @@ module gcal_seq
   always_comb begin
     scan_pol = scan_e[0];
     scan_j = {1'b0, scan_e[3:1]};
-    scan_lane = 4'(int'(scan_pol) * LANES + int'(scan_j));
+    scan_lane = LANE_BITS'(int'(scan_pol) * LANES + int'(scan_j));
     scan_row = 7'(LANES * int'(be_round) + int'(scan_j));
     scan_target = start_role[scan_pol] ^ !be_iter[0];
-    scan_present = hold_valid[scan_lane[LANE_BITS-1:0]] && scan_row < 7'd64;
+    scan_present = hold_valid[scan_lane] && scan_row < 7'd64;
     scan_wait_decision = !stopped[scan_pol] && dec_count[scan_pol] + 8'd2 < be_iter;
     scan_wait_drain = drain_flag[{scan_target, scan_pol}] && scan_row >= drain_ptr;
   end
@@ -611,9 +614,9 @@ module gcal_seq
     if (d0_go) begin
       d1_pol <= d0_pol;
       d1_p <= d0_p;
-      d1_re <= hold_re[d0_lane[LANE_BITS-1:0]];
-      d1_im <= hold_im[d0_lane[LANE_BITS-1:0]];
-      d1_d <= energy[d0_pol] - {8'd0, hold_wpp[d0_lane[LANE_BITS-1:0]]};
+      d1_re <= hold_re[d0_lane];
+      d1_im <= hold_im[d0_lane];
+      d1_d <= energy[d0_pol] - {8'd0, hold_wpp[d0_lane]};
       d1_cur <= d0_cur;
       d1_first_iter <= d0_first_iter;
       d1_average <= d0_average;
@@ -640,9 +643,14 @@ module gcal_seq
   assign wb_write = wb_valid && slot == 2'd2;
   assign wb_target = start_role[wb_pol] ^ wb_par[wb_pol];
 
+  // Place the element with a constant part-select per position. A variable-offset write
+  // is netlisted as a part-select with a negative base, which Verilator reads at offset 0.
   always_comb begin
     assembly_next = assembly;
-    assembly_next[128 * wb_pol + 32 * wb_p[1:0] +: 32] = wb_w;
+    for (int element = 0; element < 8; element++) begin
+      if ({wb_pol, wb_p[1:0]} == 3'(element))
+        assembly_next[32 * element +: 32] = wb_w;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -675,14 +683,14 @@ module gcal_seq
 
   // Check that a round's numerators never arrive while the previous round is still held
   always_ff @(posedge clk) begin
-    if (!rst)
+    if (!rst && rst_pin_n)
       assert (!(lane_out_valid != '0 && (scan_on || arrived)))
         else $error("lane results arrived before the previous round was dispatched");
   end
 
   // Check that a result never waits for a busy write-back register
   always_ff @(posedge clk) begin
-    if (!rst)
+    if (!rst && rst_pin_n)
       assert (!(upd_valid && wb_valid && !wb_write))
         else $error("update result arrived before the previous one was written");
   end
@@ -708,7 +716,7 @@ module gcal_seq
 
   // Check that the slots keep the users of each gain SRAM apart
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && rst_pin_n) begin
       for (int s = 0; s < 2; s++)
         assert ($countones({d0_go && !d0_first_iter && d0_cur == 1'(s), wb_write && wb_target == 1'(s), res_rd_en && res_rd_sram == 1'(s)}) <= 1)
           else $error("gain SRAM %0d requested by two users in one cycle", s);
