@@ -360,10 +360,14 @@ module gcal_load (
   // word, written at once in an odd slot or from l2_data one cycle later.
   assign vis_index = expect_now[10:0] - 11'd32;
 
+  // Zero the diagonal element with a constant part-select per position, as in the sequencer's
+  // word assembly, because a variable-offset write is netlisted with a negative base.
   always_comb begin
     zeroed = l1_data;
-    if (vis_index[3:0] == vis_index[9:6])
-      zeroed[32 * vis_index[5:4] +: 32] = 32'd0;
+    for (int element = 0; element < 4; element++) begin
+      if (vis_index[3:0] == vis_index[9:6] && vis_index[5:4] == 2'(element))
+        zeroed[32 * element +: 32] = 32'd0;
+    end
   end
 
   assign pair_now = accept && expect_now < 12'd32 && expect_now[0] && slot[0];
