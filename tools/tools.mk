@@ -18,7 +18,9 @@ EARLY = signoff run -j $(THREADS) signoff/$(TOP).toml --early
 # taken off both designs. Both resets are held for 20 clocks, over the 16 that the core's deepest gated
 # pipeline needs, so that the check starts both designs from the reset state. Where the RTL leaves a value
 # open (a read past the end of an array gives x), the netlist may take any value there.
-EQ_DIR = $(realpath $(BUILD))/eqcheck
+EQ_NETLIST ?= $(BUILD)/synth/$(TOP).v
+EQ_NAME ?= eqcheck
+EQ_DIR = $(realpath $(BUILD))/$(EQ_NAME)
 EQ_LIBS = $(shell ls $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_*.lib* \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_*.lib* | grep -v FAKE) \
 	$(foreach ram,fakeram_256x128 fakeram7_64x256 fakeram7_128x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(ram).lib)
@@ -29,7 +31,7 @@ define CHECK_EQUIVALENCE
 rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 gatesyn ref --top $(TOP) --threads $(THREADS) --remove-port scan_out --findings $(EQ_DIR)/in/findings.txt \
 	$(foreach lib,$(EQ_LIBS),--lib $(lib)) -o $(EQ_DIR)/in/ref.v $(RTL)
-python3 tools/remove_ports.py scan_out < $(BUILD)/synth/$(TOP).v > $(EQ_DIR)/in/net.v
+python3 tools/remove_ports.py scan_out < $(EQ_NETLIST) > $(EQ_DIR)/in/net.v
 cp -r $(BUILD)/synth/stages $(EQ_DIR)/in/stages
 printf '%s\n' \
 	"input_paths:" \
