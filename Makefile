@@ -9,8 +9,9 @@ RTL = $(shell sed -e 's,//.*,,' -e 's,\#.*,,' $(RTL_LIST) | grep -v '^+')
 include tools/tools.mk
 include tools/pair.mk
 include tools/checks.mk
+include flow/backend.mk
 
-.PHONY: all synth floorplan pdn scan place early check-floorplan equivalence image clean FORCE
+.PHONY: all synth floorplan pdn scan place early check-floorplan equivalence equivalence-final check-route image clean FORCE
 all: place
 
 # stage stamps
@@ -108,6 +109,14 @@ early: $(BUILD)/place.odb
 equivalence: $(BUILD)/synth/$(TOP).v
 	$(CHECK_EQUIVALENCE)
 
+# equivalence of the routed netlist, scan held off
+equivalence-final: $(BUILD)/final.odb
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(BUILD)/final.v EQ_NAME=equivalence_final
+
+# router violations and slack of the routed layout, against signoff/pending
+check-route: $(BUILD)/final.odb
+	python3 flow/check_route.py $(BUILD)/reports/finish.rpt signoff/pending
+
 clean:
 	rm -rf $(BUILD)
 
@@ -125,5 +134,6 @@ check-function:
 	$(SIGNOFF_RUN) signoff/gcal.toml --only lock,design,bench,coverage,mutants --out build/signoff/gcal.function
 	$(SIGNOFF_RUN) signoff/gcal_pair.toml --only lock,design,bench --out build/signoff/gcal_pair.function
 
-check: check-model check-function place check-floorplan equivalence early pair-early reset-x scan-shift
+check: check-model check-function place check-floorplan equivalence early finish check-route equivalence-final \
+	clock-report pair-early reset-x scan-shift
 	@echo "check: every step passed"

@@ -36,7 +36,7 @@ source /opt/signoff/sdc.tcl
 
 # core clock ports
 set core_outside [at_mean_arrival core_clk]
-set core_inputs [get_ports {vis_in_* res_in_* copy_id*}]
+set core_inputs [get_ports {vis_in_* res_in_*}]
 set core_outputs [get_ports {vis_out_* res_out_*}]
 set_input_delay {*}$core_outside -max 5000 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
@@ -51,8 +51,6 @@ set_input_delay {*}$apb_outside -max 5000 $apb_inputs
 set_input_delay {*}$apb_outside -min 0 $apb_inputs
 set_output_delay {*}$apb_outside -max 5000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
-set_input_delay {*}$apb_outside -max 5000 [get_ports copy_id*] -add_delay
-set_input_delay {*}$apb_outside -min 0 [get_ports copy_id*] -add_delay
 
 # scan chains
 # Chains 0 to 15 shift on core_clk and chain 16 on apb_clk.
@@ -63,6 +61,12 @@ for {set chain 0} {$chain < 17} {incr chain} {
     set_output_delay {*}$outside -max 5000 [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
 }
+
+# Bound the copy number straps to one core period and drop their hold check, as in functional mode. They are
+# tied at the chip level and feed registers of both clocks, so a port delay on either clock would be capped by
+# the bound between the clocks.
+set_max_delay $core_period -from [get_ports copy_id*]
+set_false_path -hold -from [get_ports copy_id*]
 
 # Bound each reset input to one core period and drop its hold check, because the pin is asynchronous and is
 # released through a synchronizer in its own domain.

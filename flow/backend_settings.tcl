@@ -9,6 +9,8 @@ set corners(ff) FF
 set corners(views) {ss tt ff}
 
 # clock tree
+set cts(stream_track_origin) 0.016
+set cts(stream_track_pitch) 0.064
 set cts(wire_layer) M5
 set cts(root_buffer) BUFx12_ASAP7_75t_L
 set cts(buffers) {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
@@ -35,9 +37,14 @@ set grt(antenna_margin) 10
 set drt(time_limit) 6000
 set drt(end_iteration) 64
 
+# routed ECO
+set eco(setup_margin) 5
+set eco(hold_margin) 3
+set eco(time_limit) 1800
+set eco(shift_sdc) constraints/gcal_shift.sdc
+
 # finish
-set finish(fill_cells) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-set finish(edge_clearance) 0.009
+set finish(fill_cells) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set finish(rules) rcx_patterns.rules
 
 # stream and GDS

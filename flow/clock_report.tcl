@@ -31,6 +31,8 @@ foreach pin $sinks {
     }
 }
 
+if {![dict size $port_registers]} { error "clock report: no register matches $cts(port_registers)" }
+
 # read each sink's arrival
 # The arrival of a pin is the midpoint of its early and late rising arrivals, as the port budgets take it.
 proc arrival {pin corner} {
@@ -63,12 +65,13 @@ foreach corner $corners(loaded) {
         }
         dict set times [get_full_name [get_property $pin instance]] $middle
     }
+    if {$ram_high < $ram_low} { error "clock report: no SRAM clock pin among the sinks of core_clk" }
     set mean [expr {$total / [llength $sinks]}]
     set port_off 0.0
     dict for {name -} $port_registers {
         if {[dict exists $times $name]} { set port_off [expr {max($port_off, abs([dict get $times $name] - $mean))}] }
     }
-    set pass [expr {$latest <= $cts(latency_limit) && $high - $low <= $cts(skew_limit)}]
+    set pass [expr {$latest <= $cts(latency_limit) && $high - $low <= $cts(skew_limit) && $port_off <= $cts(port_register_offset)}]
     if {!$pass} { set failed 1 }
     set line [format "clock: %s core_clk %d sinks, insertion %.1f ps (latest late arrival %.1f ps), skew %.1f ps, mean %.1f ps, SRAMs %.1f to %.1f ps, %d port registers within %.1f ps of the mean: %s" \
         $corner [llength $sinks] $high $latest [expr {$high - $low}] $mean $ram_low $ram_high [dict size $port_registers] $port_off [expr {$pass ? "pass" : "FAIL"}]]
@@ -80,4 +83,6 @@ foreach corner $corners(loaded) {
     }
 }
 close $out
-if {$failed} { puts "clock: FAIL, limits $cts(latency_limit) ps insertion and $cts(skew_limit) ps skew" }
+if {$failed} {
+    error "clock: FAIL, limits $cts(latency_limit) ps insertion, $cts(skew_limit) ps skew, port registers within $cts(port_register_offset) ps of the mean"
+}

@@ -1,6 +1,7 @@
 # Placid-GCAL clock tree
 
 source flow/backend_common.tcl
+source tools/backend_hooks.tcl
 set build $::env(GCAL_BUILD)
 read_db $build/place.odb
 read_sdc $synth(sdc)
@@ -20,8 +21,8 @@ set dbu [$tech getDbUnitsPerMicron]
 set die [$block getDieArea]
 set stream_layer [$tech findLayer $floorplan(stream_layer)]
 set clear [expr {[$stream_layer getSpacing] + [$stream_layer getWidth] / 2}]
-set pitch [expr {round(0.064 * $dbu) * $floorplan(stream_pin_tracks)}]
-set first_track [expr {round(0.016 * $dbu)}]
+set pitch [expr {round($cts(stream_track_pitch) * $dbu) * $floorplan(stream_pin_tracks)}]
+set first_track [expr {round($cts(stream_track_origin) * $dbu)}]
 set straps {}
 foreach net [$block getNets] {
     if {![$net isSpecial]} continue
@@ -110,8 +111,7 @@ puts "cts: $index SRAM clock pins moved behind buffers of their own"
 # build the trees
 # The builder takes every clock net from the ports down, the four gated nets and the SRAM branches
 # included, and balances gated and free branches together.
-clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) -max_skew $cts(max_skew) \
-    -max_slew $cts(max_slew) -no_inverters
+build_clock_tree $cts(root_buffer) $cts(buffers) $cts(max_skew) $cts(max_slew)
 
 # time the built tree
 # The SDC is read again once the tree stands, so that the port budgets count from the mean clock arrival of
@@ -129,11 +129,11 @@ repair_timing -setup -setup_margin $cts(setup_margin)
 repair_timing -hold -hold_margin $cts(hold_margin)
 detailed_placement
 check_placement
+global_connect
 estimate_parasitics -placement
 report_corners cts
 
 # save
 write_db $build/cts.odb
 write_def $build/cts.def
-write_sdc $build/cts.sdc
 puts "cts: done"

@@ -44,6 +44,7 @@ if {$antennas > 0} {
     puts "grt: [check_antennas] antenna violations after repair"
 }
 check_placement
+global_connect
 estimate_parasitics -global_routing
 report_corners grt
 

@@ -3,7 +3,7 @@ design = "designs/gcal.json"
 
 [files]
 synth = "build/gcal/synth/gcal.v"
-def = "build/gcal/place.def"
+def = "build/gcal/final.def"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,55 @@
+#!/usr/bin/env python3
+# Routed layout check
+
+import re
+import sys
+
+report_path, pending_path = sys.argv[1], sys.argv[2]
+
+# Read the pending rows of this level
+pending = {}
+for line in open(pending_path):
+    line = line.strip()
+    if not line or line.startswith("#"):
+        continue
+    key = line.split()[0]
+    pending[key] = line[len(key):].strip()
+
+
+def listed(check):
+    return any(key in (f"gcal:{check}", "gcal:*") for key in pending)
+
+
+# Read the summary lines of the finish stage
+markers = None
+slacks = []
+for line in open(report_path):
+    found = re.match(r"finish: (\d+) rule markers, (\d+) antenna violations", line)
+    if found:
+        markers = int(found.group(1)) + int(found.group(2))
+        continue
+    found = re.match(r"finish: (\w+) setup WNS (-?[\d.]+) ps TNS (-?[\d.]+) ps, hold WNS (-?[\d.]+) ps", line)
+    if found:
+        slacks.append((found.group(1), float(found.group(2)), float(found.group(4))))
+        continue
+    if line.startswith("finish:") and ("cells" not in line and "edge" not in line):
+        print(f"check-route: unparsed line: {line.strip()}")
+        sys.exit(1)
+
+# Judge each figure
+failed = False
+if markers is None or not slacks:
+    print("check-route: the report has no rule-marker line or no slack line")
+    sys.exit(1)
+print(f"check-route: {markers} router and antenna violations")
+if markers > 0 and not listed("routing"):
+    print("check-route: violations that signoff/pending does not list")
+    failed = True
+for corner, setup, hold in slacks:
+    print(f"check-route: {corner} setup {setup} ps, hold {hold} ps")
+    if (setup < 0 or hold < 0) and not listed("slack"):
+        print(f"check-route: negative slack at {corner} that signoff/pending does not list")
+        failed = True
+
+print("FAIL" if failed else "PASS")
+sys.exit(1 if failed else 0)
