@@ -4,6 +4,7 @@ design = "designs/gcal.json"
 [files]
 synth = "build/gcal/synth/gcal.v"
 def = "build/gcal/final.def"
+gds = "build/gcal/views/gcal.gds"
 
 [[mode]]
 name = "func"
