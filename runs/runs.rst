@@ -49,4 +49,15 @@ fill; the 20 SRAMs add 25,111.2 um2.
      - 90,366
      - 13,730.3
 
-Records: ``lanes.rst``, ``place.rst``, ``bench.rst``.
+   * - ``route1``
+     - 9f81bf8
+     - finish (routed, filled), GDS, views
+     - +27.7 (FF +141.8)
+     - 0
+     - +20.0 (FF +8.4)
+     - 0 (42 gcell edges over the adjusted capacity, all with free tracks)
+     - 0
+     - 98,518
+     - 14,511.4
+
+Records: ``lanes.rst``, ``place.rst``, ``bench.rst``, ``route.rst``.
