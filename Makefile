@@ -10,6 +10,7 @@ include tools/tools.mk
 include tools/pair.mk
 include tools/checks.mk
 include flow/backend.mk
+include flow/pair/pair.mk
 
 .PHONY: all synth floorplan pdn scan place early check-floorplan equivalence equivalence-final check-route image clean FORCE
 all: place
@@ -135,5 +136,5 @@ check-function:
 	$(SIGNOFF_RUN) signoff/gcal_pair.toml --only lock,design,bench --out build/signoff/gcal_pair.function
 
 check: check-model check-function place check-floorplan equivalence early finish check-route equivalence-final \
-	clock-report pair-early reset-x scan-shift
+	clock-report gds views pair-early pair-layout reset-x scan-shift
 	@echo "check: every step passed"

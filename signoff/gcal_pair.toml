@@ -7,7 +7,8 @@ gcal_views = "build/gcal/views"
 
 [files]
 synth = "build/gcal_pair/synth/gcal_pair.v"
-def = "build/gcal_pair/place/gcal_pair.def"
+def = "build/gcal_pair/final.def"
+gds = "build/gcal_pair/gcal_pair.gds"
 
 [[mode]]
 name = "func"
