@@ -11,6 +11,7 @@ include tools/pair.mk
 include tools/checks.mk
 include flow/backend.mk
 include flow/pair/pair.mk
+include flow/liberty.mk
 
 .PHONY: all synth floorplan pdn scan place early check-floorplan equivalence equivalence-final check-route image clean FORCE
 all: place
@@ -138,3 +139,15 @@ check-function:
 check: check-model check-function place check-floorplan equivalence early finish check-route equivalence-final \
 	clock-report gds views pair-early pair-layout reset-x scan-shift
 	@echo "check: every step passed"
+
+# full sign-off of both levels and the project's own checks
+# It rebuilds what changed, runs the sign-off command on each level and then the own checks that it does not
+# make. Each sign-off run ends in its verdict line; the own checks print PASS or FAIL.
+.PHONY: signoff
+signoff: finish gds views clock-report check-route equivalence-final pair-layout pair-flat-timing
+	-$(SIGNOFF_RUN) signoff/gcal.toml --out build/signoff/gcal
+	-$(SIGNOFF_RUN) signoff/gcal_pair.toml --out build/signoff/gcal_pair
+	-$(MAKE) --no-print-directory check-floorplan
+	-$(MAKE) --no-print-directory check-liberty
+	-$(MAKE) --no-print-directory reset-x
+	-$(MAKE) --no-print-directory scan-shift

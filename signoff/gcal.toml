@@ -32,3 +32,43 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are swapped and stitched after floorplan and global placement"
+
+# the APB port has no wait states, so pready is tied high by the specification
+[[allow]]
+what = "constant_output"
+names = ["apb_pready"]
+reason = "the register file answers every access in its access phase; the interface specification ties pready high"
+
+# clock-domain crossings of the register file
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_load.capture_enabled", "u_regs.cfg_seen_q", "u_regs.cfg_toggle_q", "u_regs.reset_ack_q", "u_regs.reset_hold_q", "u_regs.u_count_malformed.gray_q", "u_regs.u_count_overrun.gray_q", "u_regs.u_count_solved.gray_q", "u_regs.u_count_stall.gray_q"]
+reason = "one-bit toggles and levels held until the other side acknowledges them, and Gray-coded event counters that step at most once a core cycle, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.hold_enable_q", "u_regs.hold_copies_q", "u_regs.hold_iter_limit_q", "u_regs.hold_ratio_q"]
+reason = "the held configuration changes only when the transfer toggle flips and not again until the core echoes it; the core loads its shadow registers on the synchronized toggle"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.release_q"]
+reason = "asserted asynchronously, released through the core_clk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+to = ["u_apb_reset.release_q"]
+reason = "asserted asynchronously, released through the apb_clk reset synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["copy_id"]
+reason = "copy number straps, tied at the chip level, never change while either clock runs"
+
+# SRAM power for the drop analysis: 3 mW each while accessed, the figure that serves every instance
+[power]
+macro_mw.fakeram_256x128 = 3.0
+macro_mw.fakeram7_64x256 = 3.0
+macro_mw.fakeram7_128x64 = 3.0
