@@ -70,6 +70,60 @@ def point_source(seed, noise=0.01, model_range=(0.3, 0.9), gain_range=(0.5, 1.5)
     }
 
 
+# Find model parts (a, b) for which D = 63 (a^2 + b^2) of iteration 1 gives an exact quotient
+# 2^(n+23) / D less than 2^-gap_log2 below a half, so that r is a near-tie.
+def near_tie_denominator(skip=0, gap_log2=20):
+    for a in range(32767, 0, -1):
+        for b in range(a + 1):
+            d = (ANTENNAS - 1) * (a * a + b * b)
+            _, remainder = divmod(1 << (d.bit_length() + 23), d)
+            if 0 < d - 2 * remainder < (d >> (gap_log2 - 1)):
+                if skip == 0:
+                    return a, b
+                skip -= 1
+    raise ValueError("no near-tie denominator")
+
+
+# Give every antenna the same model element, so that all see the near-tie D in iteration 1, and
+# choose each row sum so that the real part of g' changes when r is one higher.
+def near_tie(skip=0, start=1_990_000):
+    a, b = near_tie_denominator(skip)
+    d = (ANTENNAS - 1) * (a * a + b * b)
+    r, shift = model.reciprocal(d)
+    rows = ANTENNAS - 1
+    model_re = np.full(ANTENNAS, a, dtype=np.int64)
+    model_im = np.full(ANTENNAS, b, dtype=np.int64)
+    vis_re = np.zeros((ANTENNAS, ANTENNAS), dtype=np.int64)
+    vis_im = np.zeros((ANTENNAS, ANTENNAS), dtype=np.int64)
+    magnitude = start
+    for p in range(ANTENNAS):
+        # pick the row sum, with signs alternating over the antennas
+        total_im = (-1) ** p * (start // 3 + 997 * p)
+        while True:
+            magnitude -= 1
+            total_re = (-1) ** (p // 2) * magnitude
+            num_re = a * total_re - b * total_im
+            if model.rne(num_re * r, shift) != model.rne(num_re * (r + 1), shift):
+                break
+
+        # spread the sums over the row, with the diagonal left for the load port to zero
+        others = [q for q in range(ANTENNAS) if q != p]
+        for part, total in ((vis_re, total_re), (vis_im, total_im)):
+            share, extra = divmod(total, rows)
+            for index, q in enumerate(others):
+                part[p, q] = share + (1 if index < extra else 0)
+        vis_re[p, p] = 20000
+        vis_im[p, p] = -20000
+    return {"model_re": model_re, "model_im": model_im, "vis_re": vis_re, "vis_im": vis_im, "gains": None}
+
+
+def pol_source(params):
+    params = dict(params)
+    if params.pop("kind", "point") == "near_tie":
+        return near_tie(**params)
+    return point_source(**params)
+
+
 def channel_words(x_pol, y_pol):
     pols = (x_pol, y_pol)
     return model.pack_channel([pol["model_re"] for pol in pols], [pol["model_im"] for pol in pols],
@@ -117,6 +171,9 @@ CASES = [
      "first of two different channels loaded into the same half"),
     ("same_half_b", dict(seed=505), dict(seed=506), 128, DEFAULT_RATIO,
      "second of two different channels loaded into the same half"),
+    ("near_tie", dict(kind="near_tie"), dict(kind="near_tie", skip=1, start=1_890_000), 1, DEFAULT_RATIO,
+     "near-ties of the reciprocal: every D lies less than 2^-20 below a half, and every g' moves "
+     "when r is one higher"),
     ("thr_a", dict(seed=0), dict(seed=3), 8, 0,
      "LIMIT 8 and RATIO 0, same data as thr_b, for cycles per iteration"),
     ("thr_b", dict(seed=0), dict(seed=3), 24, 0,
@@ -142,7 +199,7 @@ def site_summary(stats):
 
 def build_case(entry):
     name, x_params, y_params, limit, ratio, purpose = entry
-    words = channel_words(point_source(**x_params), point_source(**y_params))
+    words = channel_words(pol_source(x_params), pol_source(y_params))
     results, iterations, converged, _, stats = model.solve_channel_stats(words, limit, ratio)
     config = [limit, ratio, iterations[0], iterations[1], int(converged[0]), int(converged[1])]
     sites, counts = site_summary(stats)
@@ -171,7 +228,8 @@ them into a temporary folder and exits with 1 if any committed file differs.
 
 Every channel is synthetic. A point-source model m and true gains g give
 V[p][q] = g_p conj(g_q m_q) plus complex Gaussian noise, quantized to Q1.15 with saturation,
-from fixed seeds. The diagonal holds non-zero values, which the load port must zero on capture.
+from fixed seeds. The exception is ``near_tie``, whose model elements are all equal and whose
+rows are chosen sums. The diagonal holds non-zero values, which the load port must zero on capture.
 The channels come from NumPy's default random generator and its floating-point functions, so a
 NumPy release that changes either can change the files. The check above then reports it.
 
@@ -193,7 +251,8 @@ Each case NAME has three files:
 The cases are listed below. Iterations are given with the converged flag. The site counts are
 taken over both polarizations and every iteration that was run. A tie is an exact half, counted
 as rounded up / kept even, and a saturation is counted as high / low. The reciprocal has no
-site of its own because 2^(n+23) / D is never an exact half for D in [2^(n-1), 2^n).
+site of its own because 2^(n+23) / D is never an exact half for D in [2^(n-1), 2^n), so
+``near_tie`` brings it close to one instead.
 
 .. list-table::
    :header-rows: 1

@@ -34,6 +34,7 @@ module gcal_tb;
   localparam int WINDOW_NORMAL = 0;
   localparam int WINDOW_EDGE = 1;
   localparam int WINDOW_QUIET = 2;
+  localparam int WINDOW_RELEASE = 3;
 
   localparam int RES_IDLE = 0;
   localparam int RES_RANDOM = 1;
@@ -282,10 +283,13 @@ module gcal_tb;
     res_in_data = {$urandom, $urandom, $urandom};
   end
 
-  // classify the cycle against the core reset pin
+  // Classify the cycle against the core reset pin. The monitor sees the forward registers as the
+  // previous edge left them, and they may take their first word at the 5th or 6th edge after the
+  // rise, never earlier.
   function automatic int core_window();
     if (!core_rst_n) return (core_cycle - core_fall_cycle >= 6) ? WINDOW_QUIET : WINDOW_EDGE;
-    if (core_cycle - core_rise_cycle < 8) return WINDOW_EDGE;
+    if (core_cycle - core_rise_cycle <= 5) return WINDOW_RELEASE;
+    if (core_cycle - core_rise_cycle == 6) return WINDOW_EDGE;
     return WINDOW_NORMAL;
   endfunction
 
@@ -370,6 +374,11 @@ module gcal_tb;
       if (window == WINDOW_QUIET) begin
         checks++;
         if (vis_out_valid !== 1'b0) fail("vis_out_valid: expected 0 in core reset, seen 1");
+      end else if (window == WINDOW_RELEASE) begin
+        checks++;
+        if (vis_out_valid !== 1'b0)
+          fail($sformatf("vis_out_valid: word taken at core_clk edge %0d after core_rst_n rose, before the 5th",
+                         core_cycle - core_rise_cycle - 1));
       end else if (prev_vis_valid) begin
         checks++;
         if (!(window == WINDOW_EDGE && vis_out_valid === 1'b0)) begin
@@ -389,6 +398,11 @@ module gcal_tb;
       if (window == WINDOW_QUIET) begin
         checks++;
         if (res_out_valid !== 1'b0) fail("res_out_valid: expected 0 in core reset, seen 1");
+      end else if (window == WINDOW_RELEASE) begin
+        checks++;
+        if (res_out_valid !== 1'b0)
+          fail($sformatf("res_out_valid: word taken at core_clk edge %0d after core_rst_n rose, before the 5th",
+                         core_cycle - core_rise_cycle - 1));
       end else if (prev_res_valid) begin
         checks++;
         if (!(window == WINDOW_EDGE && res_out_valid === 1'b0)) begin
@@ -789,6 +803,12 @@ module gcal_tb;
     $display("FIGURE channel_overhead_cycles %0d", figure_overhead);
     checks++;
     if (figure_iteration > 1064) fail($sformatf("iteration cycles %0d above the 1,064 of the specification", figure_iteration));
+
+    // Hold the iteration to the plan's iteration timing, whose 1,052 cycles include a wait of 28 cycles
+    // for group 15 of round 0, so a later start of that group shows here.
+    checks++;
+    if (figure_iteration > 1052)
+      fail($sformatf("iteration cycles %0d above the 1,052 of the plan's iteration timing", figure_iteration));
 
     res_mode = RES_IDLE;
     apb_idle(20);
@@ -1213,14 +1233,16 @@ module gcal_tb;
 
   // drain: upstream traffic holds our results while the next solve needs their storage
   task automatic test_drain();
-    int rand0, rand5;
+    int rand0, rand5, lim1;
     int first;
     int second;
     longint hold_until;
     logic [31:0] rdata;
+    logic [31:0] stall_before;
     logic error;
     rand0 = load_case("rand0");
     rand5 = load_case("rand5");
+    lim1 = load_case("lim1");
     copy_id = 5'd1;
     initial_reset();
     configure(2, 128, 256, 4'h8);
@@ -1247,6 +1269,31 @@ module gcal_tb;
     if (irq !== 1'b1) fail("irq: expected 1 after STALL with IRQ_ENABLE[3]");
     apb_write(ADDR_STATUS, 32'h8);
     check_irq(4'h8);
+
+    // A solve that ends while the previous channel's words are held waits as one stall, since its
+    // gains go to the SRAM that the held results do not use.
+    apb_read(ADDR_COUNT_STALL, stall_before, error);
+    res_mode = RES_HOLD;
+    send_owned(5, lim1, 0, 1'b1, first);
+    send_owned(7, lim1, 0, 1'b1, second);
+    hold_until = core_cycle + solve_cycles(lim1);
+    while (core_cycle < hold_until) core_step();
+    checks++;
+    if (entry_state[first] != ENTRY_PENDING) fail("drain: results left while res_in_valid was held high");
+    apb_idle(6);
+    apb_read(ADDR_COUNT_STALL, rdata, error);
+    checks++;
+    if (error !== 1'b0 || rdata !== ((stall_before + 32'd1) & 32'hFF))
+      fail($sformatf("COUNT_STALL: expected %0d once the second solve waited at its end, seen %0d",
+                     (stall_before + 1) & 255, rdata));
+    res_mode = RES_RANDOM;
+    note("res_in_valid hold released after the finished solve waited");
+    wait_results(2 * solve_cycles(lim1), "stall at the end of a solve");
+    res_mode = RES_IDLE;
+    apb_idle(10);
+    check_counts(0, 0, 4, int'(stall_before) + 1, int'(stall_before) + 1);
+    apb_check(ADDR_STATUS, 32'h20C);
+    apb_write(ADDR_STATUS, 32'hC);
   endtask
 
   // Word 0 of a new owned channel in every cycle, from before the half of after_id can be free until a
@@ -1336,9 +1383,9 @@ module gcal_tb;
                      train_overrun, train_malformed, train_release));
   endtask
 
-  // limits: LIMIT 1, 2 and 128, zero denominator, saturation, ties
+  // limits: LIMIT 1, 2 and 128, zero denominator, saturation, ties, near-ties of the reciprocal
   task automatic test_limits();
-    int lim1, lim2, lim128, zero_den, sat_gain, sat_w, tie;
+    int lim1, lim2, lim128, zero_den, sat_gain, sat_w, tie, near_tie;
     int id;
     int long_id;
     int chan;
@@ -1349,6 +1396,7 @@ module gcal_tb;
     sat_gain = load_case("sat_gain");
     sat_w = load_case("sat_w");
     tie = load_case("tie");
+    near_tie = load_case("near_tie");
     copy_id = 5'd4;
     initial_reset();
     configure(5, 1, 256, 4'h0);
@@ -1360,6 +1408,8 @@ module gcal_tb;
     chan += 5;
     send_foreign(chan + 1);
     send_owned(chan, lim2, 0, 1'b1, id);
+    chan += 5;
+    send_owned(chan, near_tie, 0, 1'b1, id);
     chan += 5;
     send_owned(chan, zero_den, 1, 1'b1, id);
     chan += 5;
@@ -1379,7 +1429,7 @@ module gcal_tb;
     apb_idle(10);
     read_train();
     note($sformatf("lim128: first result word %0d cycles after the half was free", entry_first[long_id] - train_release));
-    check_counts(train_overrun, train_malformed, 9, 0, 0);
+    check_counts(train_overrun, train_malformed, 10, 0, 0);
   endtask
 
   // halves: reload of a half with other data, full-rate stream
