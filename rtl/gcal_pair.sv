@@ -53,7 +53,6 @@ module gcal_pair (
   // select a copy by address bit 12
   logic [1:0]  psel;
   logic [31:0] prdata [2];
-  logic [1:0]  pready;
   logic [1:0]  pslverr;
   logic [1:0]  copy_irq;
 
@@ -88,7 +87,7 @@ module gcal_pair (
     .apb_paddr     (apb_paddr[11:0]),
     .apb_pwdata    (apb_pwdata),
     .apb_prdata    (prdata[0]),
-    .apb_pready    (pready[0]),
+    .apb_pready    (),
     .apb_pslverr   (pslverr[0]),
     .irq           (copy_irq[0]),
     .test_mode     (test_mode),
@@ -125,7 +124,7 @@ module gcal_pair (
     .apb_paddr     (apb_paddr[11:0]),
     .apb_pwdata    (apb_pwdata),
     .apb_prdata    (prdata[1]),
-    .apb_pready    (pready[1]),
+    .apb_pready    (),
     .apb_pslverr   (pslverr[1]),
     .irq           (copy_irq[1]),
     .test_mode     (test_mode),
@@ -138,7 +137,10 @@ module gcal_pair (
   // A multiplexer on apb_paddr[12] would add a path from an APB input straight to an APB output.
   assign apb_prdata = prdata[0] | prdata[1];
   assign apb_pslverr = pslverr[0] | pslverr[1];
-  assign apb_pready = pready[0] & pready[1];
+
+  // Tie pready high as each copy does. Both copies answer in their access phase, and their own pready pins
+  // carry no timing arc, so a gate on them would leave the pair's pready unconstrained.
+  assign apb_pready = 1'b1;
 
   assign irq = copy_irq[0] | copy_irq[1];
 

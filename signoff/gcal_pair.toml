@@ -44,3 +44,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "each copy's scan chains are swapped and stitched in the macro's own layout flow, after its synthesis"
+
+# the APB port has no wait states, so pready is tied high by the specification
+[[allow]]
+what = "constant_output"
+names = ["apb_pready"]
+reason = "both copies answer every access in its access phase; the interface specification ties pready high"
