@@ -905,12 +905,15 @@ abandoned iteration overlaps the tail.
 Status
 ------
 
-The RTL is not frozen, and the figures of the pipelines and of the sequencer
-timing are those of the RTL in the ``workload`` and ``limits`` runs named
-above. Both runs passed bit-exact. The outline, the pin span, the logic's power
-share, the clock tree and the SLVT share are estimates until the first
-synthesis and layout, and every figure that depends on the SRAM timing is an
-estimate, because the SRAM Liberty views are typical only.
+The RTL is frozen at commit d487841. Later RTL changes need a reason from a
+report, a review or a failing test. The outline at the freeze is 340.20 x
+170.10 um (57,868 um2), at 65.83% starting utilization of cells and macros and
+a height to width of 1:2, from the synthesized area of 86,010 cells.
+
+The figures of the pipelines and of the sequencer timing are those of the RTL in
+the ``workload`` and ``limits`` runs named above. Both runs pass bit-exact.
+Every figure that depends on the SRAM timing or power is an estimate, because
+the SRAM Liberty views are typical only and state no power.
 
 The RTL differs from the plan in three points, none of which breaks a limit of
 the specification:

@@ -35,7 +35,7 @@ set floorplan(max_layer) M6
 
 # power grid
 set pdn(rail_width) 0.018
-set pdn(m5_width) 0.12
+set pdn(m5_width) 0.312
 set pdn(m5_spacing) 0.072
 set pdn(m5_pitch) 5.4
 set pdn(m5_offset) 0.300

@@ -60,4 +60,46 @@ fill; the 20 SRAMs add 25,111.2 um2.
      - 98,518
      - 14,511.4
 
-Records: ``lanes.rst``, ``place.rst``, ``bench.rst``, ``route.rst``.
+   * - ``signoff1``
+     - 9f81bf8
+     - whole sign-off of ``route1``
+     - +33.7
+     - 0
+     - +8.1
+     - 0
+     - 0 (DRC and LVS pass)
+     - 98,518
+     - 14,511
+   * - ``ir1``
+     - this commit's settings
+     - finish, with M5 straps of 0.312 um
+     - +36.2 (FF +147.9)
+     - 0
+     - +15.8 (FF +8.0)
+     - 0
+     - 0
+     - 97,629
+     - 14,472.9
+   * - ``liberty1``
+     - 9f81bf8
+     - Liberty views of ``route1`` against its extracted timing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``pair1``
+     - d487841
+     - pair routed, GDS, partial sign-off
+     - -381 (ports on the copies' views)
+     - -98,185
+     - -335
+     - 0
+     - 0
+     - 997 of the pair's own
+     - 79.3
+
+Records: ``lanes.rst``, ``place.rst``, ``bench.rst``, ``route.rst``, ``signoff.rst``, ``pair.rst``,
+``liberty.rst``.

@@ -1,10 +1,13 @@
 include = "signoff/gcal.limits.toml"
 design = "designs/gcal.json"
 
+[vars]
+build = "build/gcal"
+
 [files]
-synth = "build/gcal/synth/gcal.v"
-def = "build/gcal/final.def"
-gds = "build/gcal/views/gcal.gds"
+synth = "$build/synth/gcal.v"
+def = "$build/final.def"
+gds = "$build/views/gcal.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,37 @@
+Liberty views against the macro
+===============================
+
+Run ``liberty1`` compared every port arc of the views of run ``route1`` with the routed macro's own extracted
+timing at each corner (2,648 arcs a corner), with the views' delay arcs taken with the 5% derate that the chip's
+timer applies.
+
+.. list-table:: Worst difference per arc class
+   :header-rows: 1
+
+   * - corner
+     - setup
+     - hold
+     - clock-to-output, max
+     - clock-to-output, min
+   * - SS
+     - -0.63 ps
+     - -0.12 ps
+     - -14.52 ps (-2.80%)
+     - -14.00 ps (-3.07%), fails
+   * - TT
+     - +0.89 ps
+     - -0.10 ps
+     - -10.12 ps (-2.68%)
+     - -9.60 ps (-2.89%)
+   * - FF
+     - -0.52 ps
+     - -0.13 ps
+     - -7.56 ps (-2.55%)
+     - -7.22 ps (-2.76%)
+
+The views index an output's load by the whole port net, including the macro's own wire from its output buffer to
+the pin, while the chip's timer reads the table at its external load alone. Every output arc is therefore fast by
+about 2.4 ps a femtofarad of that wire; ``res_out_data[42]``, whose buffer sits 35 um from the east edge (5.85 fF),
+crosses the 3% limit at SS. Placing the output buffers at the pins, or writing the views with the port wire taken
+out of the load index, would close it; neither is done. A copy of a view with one setup table scaled by 1.1 made
+the check fail on that arc.

@@ -1,0 +1,43 @@
+First whole sign-off run
+========================
+
+Run ``signoff1`` was the first whole ``signoff run signoff/gcal.toml`` on the routed macro of run ``route1``
+(commit 9f81bf8), with the pending list of the placed design still in place. It took 61 minutes on four cores.
+Its verdict was SIGNOFF FAIL::
+
+    PASS  bench        12 of 12 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  macros       15 of 15 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          21 of 21 items passed
+    FAIL  structure    5 of 6 items passed
+            fail constant_output: 1 constant outputs not listed under [[allow]] what = "constant_output": apb_pready
+    FAIL  crossings    1 of 2 items passed
+            fail unlisted/func: 112 crossings with no [[crossing]] entry: apb_rst_n (asynchronous) to ...
+    OPEN  ir           0 of 2 items passed
+            fail drop/VDD: 1.0671 % (at most 0.6), 7.47 mV at clkbuf_leaf_31__017157_ (149.04, 51.03)
+            fail drop/VSS: 1.1307 % (at most 0.6), 7.92 mV at clkbuf_leaf_31__017157_ (149.04, 51.3)
+    OPEN  record       0 of 1 items passed
+    figures: synth_cells=86010 cell_area_um2=14511 power_mw=147.98 setup_slack_ns=0.033733
+             hold_slack_ns=0.008118 bench_iteration_cycles=1052 solve_128_cycles=1.3482e+05
+
+Every other failing check (gatesim, equiv, rtl, routing, antenna, power, drc, lvs, parasitics, slack, clocks)
+failed only on its pending row, because the check itself passed; those rows are removed. Slack passed in both
+modes at every corner (worst setup +33.7 ps, worst hold +8.1 ps). DRC ran on 126 of the die's 630 windows and found
+nothing beyond the rules that stock blocks break too.
+
+Fixes that followed:
+
+* ``apb_pready`` is tied high by the interface specification, so it is listed under ``[[allow]]`` with that
+  reason.
+* Every crossing of the register file is listed with its scheme: the toggles, acknowledges and Gray counters as
+  synchronizers, the held configuration words as qualified by the transfer toggle, the reset pins as resets, and
+  the copy number straps as static.
+* The drop rises from 0.7 mV next to an M6 strap to 7.5 mV midway between two straps, so most of it lies in the
+  M5 straps, which carry the current 5.4 um to the nearest M6 strap. The M5 straps are widened from 0.12 to
+  0.312 um at the same pitch (run ``ir1``). The M6 pitch stays at 10.8 um, so the stream pins keep their tracks.
+* The SRAMs are counted at 3 mW each, which this run left out, so its power (148 mW) is the logic's alone.
+* ``runs/signoff.csv`` is written by a run with ``--record``, which has not been made.
