@@ -22,8 +22,13 @@ def listed(check):
 
 # Read the summary lines of the finish stage
 markers = None
+slvt = None
 slacks = []
 for line in open(report_path):
+    found = re.match(r"finish: \d+ standard cells of [\d.]+ um2, ([\d.]+)% SLVT", line)
+    if found:
+        slvt = float(found.group(1))
+        continue
     found = re.match(r"finish: (\d+) rule markers, (\d+) antenna violations", line)
     if found:
         markers = int(found.group(1)) + int(found.group(2))
@@ -32,15 +37,19 @@ for line in open(report_path):
     if found:
         slacks.append((found.group(1), float(found.group(2)), float(found.group(4))))
         continue
-    if line.startswith("finish:") and ("cells" not in line and "edge" not in line):
+    if line.startswith("finish:") and "edge" not in line and line.strip() != "finish: done":
         print(f"check-route: unparsed line: {line.strip()}")
         sys.exit(1)
 
 # Judge each figure
 failed = False
-if markers is None or not slacks:
-    print("check-route: the report has no rule-marker line or no slack line")
+if markers is None or slvt is None or not slacks:
+    print("check-route: the report has no rule-marker line, no cell line or no slack line")
     sys.exit(1)
+print(f"check-route: {slvt}% of the cells are SLVT")
+if slvt > 25.0 and "slvt-share" not in pending:
+    print("check-route: more than the specification's 25% of the cells are SLVT")
+    failed = True
 print(f"check-route: {markers} router and antenna violations")
 if markers > 0 and not listed("routing"):
     print("check-route: violations that signoff/pending does not list")

@@ -69,3 +69,7 @@ should place them clear of the straps in the first place; this is open. pdngen a
 rows 0.14 um short of the edge.
 
 The fakeram GDS is not on this machine, so the merged GDS holds the SRAMs as empty cells of their LEF size.
+
+The own checks on this layout were each seen to fail on a bad input: the clock report with its skew limit set to
+20 ps (``clock: ss ... skew 38.0 ps ... FAIL``, run ``ir1``), and ``check-route`` on a copy of the finish report
+with 3 rule markers, a slack of -2.0 ps and an SLVT share of 31%.
