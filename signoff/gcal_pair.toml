@@ -50,3 +50,15 @@ reason = "each copy's scan chains are swapped and stitched in the macro's own la
 what = "constant_output"
 names = ["apb_pready"]
 reason = "both copies answer every access in its access phase; the interface specification ties pready high"
+
+# crossings into the copies, whose own synchronizers lie inside the hardened block
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "apb_rst_n"]
+to = ["u_copy0.core_rst_n", "u_copy1.core_rst_n", "u_copy0.apb_rst_n", "u_copy1.apb_rst_n"]
+reason = "each copy asserts its resets asynchronously and releases them through its own synchronizers, which the copy's own run checks"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+reason = "in the functional mode scan_en is 0, so the scan inputs reach no register's data"
