@@ -21,3 +21,24 @@ gives +263.9 ps setup and +160.6 ps hold at SS, and +453.0 and +98.1 ps at FF. A
 added 761 buffers and moved no slack, so the flow skips it. The pair's budgets, or the way the copies' views
 carry their clock latency, need a decision; this is open. The 275 seam nets have no parasitics, because they
 have no wire, which the sign-off parasitics check also reports.
+
+The pair's whole sign-off run (``signoff run signoff/gcal_pair.toml``, run ``pair1``) gave, for the checks it
+finished before this record was written::
+
+    PASS  size, structure, equiv, rtl, design, placement, grid, electrical, corners, macros, clocks
+    PASS  constrained, exceptions, routing, gatesim, bench, sdc, power, coverage, lvs
+    FAIL  crossings    2 of 4 items passed
+            fail unlisted/func: 38 crossings with no [[crossing]] entry: apb_rst_n (asynchronous) to u_copy1.apb_rst_n ...
+    FAIL  parasitics   0 of 3 items passed
+            fail SS: 275 of 2012 loaded nets have no or partial parasitics (unrouted or open?): _0036_, ...
+    FAIL  slack        27 of 36 items passed
+            fail output_setup/func/SS: -0.38818 ns (at least 0), u_copy1/vis_out_data[20] to vis_out_data[20]
+            fail hold/func/SS: -0.34163 ns (at least 0), vis_in_data[87] to u_copy0/vis_in_data[87]
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 9.7627 % (at most 1.4), 68.3 mV at u_copy0 (186.516, 91.617)
+            fail drop/VSS: 9.5496 % (at most 1.4), 66.8 mV at u_copy0 (186.516, 96.633)
+
+The crossings are now listed (the reset pins and scan inputs reach the copies' own synchronizers and scan ports),
+and a run of that check alone passes. The parasitics fail on the 275 seam nets, which have no wire by design. The
+static drop shows that the pair's grid above M6, fed over 17 pin shapes on M9, is far too weak for two copies
+at 208 mW each; it is the next work on the pair, with the port budgets above.
