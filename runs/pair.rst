@@ -22,8 +22,8 @@ added 761 buffers and moved no slack, so the flow skips it. The pair's budgets, 
 carry their clock latency, need a decision; this is open. The 275 seam nets have no parasitics, because they
 have no wire, which the sign-off parasitics check also reports.
 
-The pair's whole sign-off run (``signoff run signoff/gcal_pair.toml``, run ``pair1``) gave, for the checks it
-finished before this record was written::
+The pair's whole sign-off run (``signoff run signoff/gcal_pair.toml``, run ``pair1``, 49 minutes on four cores)
+ended in SIGNOFF FAIL::
 
     PASS  size, structure, equiv, rtl, design, placement, grid, electrical, corners, macros, clocks
     PASS  constrained, exceptions, routing, gatesim, bench, sdc, power, coverage, lvs
@@ -37,8 +37,15 @@ finished before this record was written::
     FAIL  ir           0 of 2 items passed
             fail drop/VDD: 9.7627 % (at most 1.4), 68.3 mV at u_copy0 (186.516, 91.617)
             fail drop/VSS: 9.5496 % (at most 1.4), 66.8 mV at u_copy0 (186.516, 96.633)
+    PASS  mutants      2 of 2 items passed
+    FAIL  drc          3 of 4 items passed
+            fail rule/M4.S.2: 42 of 'Min. horizontal spacing between M4 : 40nm' at (503.97, 161.67) in gcal_pair ...
+    FAIL  levels       0 of 1 items passed
+            fail gcal: build/signoff/gcal.full/report.json says FAIL
 
 The crossings are now listed (the reset pins and scan inputs reach the copies' own synchronizers and scan ports),
 and a run of that check alone passes. The parasitics fail on the 275 seam nets, which have no wire by design. The
 static drop shows that the pair's grid above M6, fed over 17 pin shapes on M9, is far too weak for two copies
-at 208 mW each; it is the next work on the pair, with the port budgets above.
+at 208 mW each; it is the next work on the pair, with the port budgets above. The 42 M4 spacing markers lie in the pair's own
+top cell over copy 1's SRAM row and are not diagnosed yet. The level check waits for a whole run of gcal that
+passes.
