@@ -86,7 +86,7 @@ $(BUILD)/stitch.odb: $(BUILD)/stitch.stamp $(BUILD)/gplace.odb
 
 # timing-driven placement, repair and legalization, with reports
 $(BUILD)/place.stamp: FORCE
-	$(call stamp,$(BUILD)/stitch.odb flow/place.tcl flow/report.tcl,design synth floorplan place report)
+	$(call stamp,$(BUILD)/stitch.odb flow/place.tcl flow/port_buffers.tcl flow/report.tcl,design synth floorplan place report)
 
 $(BUILD)/place.odb: $(BUILD)/place.stamp $(BUILD)/stitch.odb
 	GCAL_BUILD=$(BUILD) $(LAYOUT) flow/place.tcl > $(BUILD)/place.log 2>&1 || { tail -20 $(BUILD)/place.log; exit 1; }

@@ -35,12 +35,17 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 source /opt/signoff/sdc.tcl
 
 # stream ports
+# A stream margin set ahead of this file raises both stream port delays by that much. Only the layout flow
+# sets one.
+if {![info exists stream_margin]} {
+    set stream_margin 0
+}
 set core_outside [at_mean_arrival core_clk]
 set stream_inputs [get_ports {vis_in_* res_in_*}]
 set stream_outputs [get_ports {vis_out_* res_out_*}]
-set_input_delay {*}$core_outside -max 400 $stream_inputs
+set_input_delay {*}$core_outside -max [expr {400 + $stream_margin}] $stream_inputs
 set_input_delay {*}$core_outside -min 0 $stream_inputs
-set_output_delay {*}$core_outside -max 400 $stream_outputs
+set_output_delay {*}$core_outside -max [expr {400 + $stream_margin}] $stream_outputs
 set_output_delay {*}$core_outside -min 0 $stream_outputs
 
 # APB port and interrupt

@@ -26,7 +26,7 @@ endef
 
 # clock tree, with timing repair at the slow and fast corners
 $(BUILD)/cts.stamp: FORCE
-	$(call backend_stamp,$(BUILD)/place.odb flow/cts.tcl $(BACKEND_COMMON) $(BACKEND_SDC),design floorplan pdn corners cts)
+	$(call backend_stamp,$(BUILD)/place.odb flow/cts.tcl flow/port_buffers.tcl $(BACKEND_COMMON) $(BACKEND_SDC),design floorplan pdn corners cts)
 
 $(BUILD)/cts.odb: $(BUILD)/cts.stamp $(BUILD)/place.odb
 	$(call backend_stage,cts)

@@ -2,6 +2,7 @@
 
 source flow/backend_common.tcl
 source tools/backend_hooks.tcl
+source flow/port_buffers.tcl
 set build $::env(GCAL_BUILD)
 read_db $build/place.odb
 read_sdc $synth(sdc)
@@ -127,6 +128,10 @@ repair_design
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $cts(setup_margin)
 repair_timing -hold -hold_margin $cts(hold_margin)
+
+# return the port buffers to their pins
+# Setup repair moves and replaces port buffers as it does any other cell.
+puts "cts: [return_port_buffers] port buffers returned to their pins"
 detailed_placement
 check_placement
 global_connect

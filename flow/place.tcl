@@ -1,6 +1,7 @@
 # Placid-GCAL placement
 
 source flow/libraries.tcl
+source flow/port_buffers.tcl
 set build $::env(GCAL_BUILD)
 read_db $build/stitch.odb
 read_sdc $synth(sdc)
@@ -15,6 +16,11 @@ buffer_ports -inputs -outputs
 
 # place for timing
 global_placement -timing_driven -incremental -density $place(density) -random_seed $place(seed) -skip_io
+
+# return the port buffers to their pins
+# Global placement pulls a port buffer toward its logic. Put it back beside its pin, so that the port net stays
+# short and the views' output arcs index the chip's load, not the macro's own wire.
+puts "place: [return_port_buffers] port buffers returned to their pins"
 estimate_parasitics -placement
 
 # repair slew, load and fanout
