@@ -4,7 +4,7 @@ PAIR_OUT := build/gcal_pair
 PAIR_VIEWS ?= build/gcal/views
 # The copy's views are not prerequisites here, because the macro's own flow has rules for them: naming them
 # would rebuild the macro. Run the pair again by hand once the views change.
-PAIR_COMMON := flow/pair/common.tcl flow/pair/settings.tcl constraints/gcal_pair_func.sdc
+PAIR_COMMON := flow/pair/common.tcl flow/port_buffers.tcl flow/pair/settings.tcl constraints/gcal_pair_func.sdc
 PYTHON_EXE ?= python3
 
 .PHONY: pair-floorplan pair-pdn pair-place pair-cts pair-route pair-finish pair-gds pair-layout pair-flat-timing
@@ -51,9 +51,9 @@ pair-finish: $(PAIR_OUT)/final.odb
 pair-gds: $(PAIR_OUT)/gcal_pair.gds
 pair-layout: pair-gds
 
-# flat timing of both copies' netlists under the pair, at the slow and fast corners
+# flat timing of both copies' netlists under the pair, at every corner
 pair-flat-timing: $(PAIR_OUT)/final.odb flow/pair/flat_timing.tcl
-	for corner in ss ff; do \
+	for corner in ss tt ff; do \
 		GCAL_CORNER=$$corner $(LAYOUT) flow/pair/flat_timing.tcl > $(PAIR_OUT)/flat_timing_$$corner.log 2>&1 \
 			|| { tail -20 $(PAIR_OUT)/flat_timing_$$corner.log; exit 1; }; \
 		grep '^flat:' $(PAIR_OUT)/flat_timing_$$corner.log; \

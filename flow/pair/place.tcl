@@ -1,6 +1,7 @@
 # Placid-GCAL pair placement
 
 source flow/pair/common.tcl
+source flow/port_buffers.tcl
 read_db $build/pdn.odb
 read_sdc $pair(sdc)
 set_wire_values
@@ -21,8 +22,15 @@ foreach net [$block getNets] {
 puts "place: $seam_nets seam nets kept as they are"
 
 # buffer the ports
-# Every switching port gets a buffer next to its pin, as the chip expects one driver and one load there.
-buffer_ports -inputs -outputs
+# Every switching port gets a buffer next to its pin, as the chip expects one driver and one load there. The
+# buffers are strong from the start, because the pair's own timing repair cannot see the copies' registers.
+buffer_ports -inputs -outputs -buffer_cell $place(port_buffer)
+set port_buffers [lmap bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} continue
+    [[lindex [$net getITerms] 0] getInst] getName
+}]
+set_dont_touch [get_cells $port_buffers]
 
 # buffer the test controls
 # buffer_ports leaves out inputs under case analysis, so test_mode and scan_en get theirs by hand.
@@ -33,6 +41,9 @@ foreach port {test_mode scan_en} {
 
 # place for timing
 global_placement -timing_driven -density $place(density) -random_seed $place(seed) -skip_io
+
+# return the port buffers to their pins
+puts "place: [return_port_buffers] port buffers returned to their pins"
 estimate_parasitics -placement
 
 # repair slew, load and fanout

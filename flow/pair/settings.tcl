@@ -43,7 +43,7 @@ set pdn(m5_pitch) 5.4
 set pdn(m5_offset) 2.0
 set pdn(m6_width) 0.288
 set pdn(m6_spacing) 0.096
-set pdn(m6_pitch) 10.8
+set pdn(m6_pitch) 5.4
 set pdn(m6_offset) 1.449
 set pdn(m7_width) 0.544
 set pdn(m7_spacing) 0.256
@@ -66,6 +66,7 @@ set pdn(m9_resistance) 8.9e-3
 # placement
 set place(density) 0.5
 set place(seed) 1
+set place(port_buffer) BUFx6f_ASAP7_75t_L
 set place(dont_use) {DFFHQx4_ASAP7_75t_* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
 
 # clock tree
