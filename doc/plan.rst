@@ -723,9 +723,9 @@ The two streams have 275 input pins on the west edge (156 for the visibility
 stream and 119 for the result stream) and 275 output pins on the east edge.
 They cross the logic band at about its mid-height on M6, whose horizontal
 pitch is 0.064 um. One pin every two tracks needs 35.2 um. The M6 straps of the
-grid, 0.672 um wide with a clearance of 0.048 um on each side every 10.8 um,
-block 7% of the tracks, so the pins span about 38 um. Centred on the band's
-mid-height of about 40 um, they lie from about 21 to 59 um above the south
+grid, 0.672 um wide with a clearance of 0.048 um on each side every 5.4 um,
+block 14% of the tracks, so the pins span about 41 um. Centred on the band's
+mid-height of about 40 um, they lie from about 19 to 61 um above the south
 edge. Each output pin sits at exactly the offset of its input pin, so that two
 copies abut with outputs on inputs. Port buffers sit next to the pins, and
 routing stays at least half a minimum spacing inside the west and east edges,
@@ -761,7 +761,9 @@ middle and the register's setup time. The output side spends it on the
 register's clock-to-output, the same wire and the port buffer. Across the seam
 of two abutted copies, the two halves take 637.4 ps of the 718.7 ps that the
 cycle leaves after uncertainty, so 81.3 ps remain for the clock skew between
-the copies and the port buffers of the pair. The APB ports have 5 ns each way
+the copies and the port buffers of the pair. The layout flow times the stream
+ports against 420 ps rather than 400 ps, so that each edge keeps 20 ps for the
+port buffers and strip wires of a top such as the pair. The APB ports have 5 ns each way
 on a 10 ns clock and are not critical.
 
 Clock tree
@@ -780,9 +782,10 @@ Power grid
 ~~~~~~~~~~
 
 The grid has rails on M1 and M2 and straps on M5 and M6 over the whole macro,
-SRAMs included, whose M4 power pins are reached from M5. The M6 straps are the
-macro's supply pins for the chip's grid on M7 and above, and leave M6 tracks
-for the streams. The static IR-drop limit of 2% per rail is shared between the
+SRAMs included, whose M4 power pins are reached from M5. The M5 straps are
+0.312 um wide and the M6 straps 0.288 um, each pair of VDD and VSS every
+5.4 um. The M6 straps are the macro's supply pins for the chip's grid on M7 and
+above, and the stream pins take the M6 tracks between them. The static IR-drop limit of 2% per rail is shared between the
 levels because their drops add.
 
 .. list-table:: IR-drop budget at 0.63 V

@@ -41,8 +41,9 @@ set pdn(m5_pitch) 5.4
 set pdn(m5_offset) 0.300
 set pdn(m6_width) 0.288
 set pdn(m6_spacing) 0.096
-# M6 straps at twice the kit's pitch leave its tracks to the streams.
-set pdn(m6_pitch) 10.8
+# M6 straps at the kit's own pitch. At twice that pitch the drop midway between straps was 0.73%, over the
+# macro's 0.6% share, and the stream pins still find free tracks between straps at this one.
+set pdn(m6_pitch) 5.4
 set pdn(m6_offset) 0.513
 
 # scan
