@@ -34,17 +34,18 @@ set floorplan(min_layer) M2
 set floorplan(max_layer) M6
 
 # power grid
+# Most of the drop lies in the thin M1 and M2 rails between M5 straps, so the M5 straps stand every 2.7 um.
+# The M6 straps keep the kit's 5.4 um pitch, and their offset puts the last pair inside the core's top edge,
+# over the SRAM pin channels, where the clock buffers of the SRAMs sit.
 set pdn(rail_width) 0.018
-set pdn(m5_width) 0.312
+set pdn(m5_width) 0.216
 set pdn(m5_spacing) 0.072
-set pdn(m5_pitch) 5.4
+set pdn(m5_pitch) 2.7
 set pdn(m5_offset) 0.300
 set pdn(m6_width) 0.288
 set pdn(m6_spacing) 0.096
-# M6 straps at the kit's own pitch. At twice that pitch the drop midway between straps was 0.73%, over the
-# macro's 0.6% share, and the stream pins still find free tracks between straps at this one.
 set pdn(m6_pitch) 5.4
-set pdn(m6_offset) 0.513
+set pdn(m6_offset) 0.0
 
 # scan
 set scan(swap) {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
