@@ -34,29 +34,23 @@ set floorplan(min_layer) M2
 set floorplan(max_layer) M6
 
 # power grid
-# M6 straps in the strips continue the copies' own straps, whose first VSS and VDD lie 1.449 and 1.833 um
-# above each copy's foot.
+# The strips' M6 straps take their sizes from the copy's supply pins on pdn(copy_layer).
 set pdn(rail_width) 0.018
 set pdn(m5_width) 0.12
 set pdn(m5_spacing) 0.072
 set pdn(m5_pitch) 5.4
 set pdn(m5_offset) 2.0
-set pdn(m6_width) 0.288
-set pdn(m6_spacing) 0.096
-set pdn(m6_pitch) 5.4
-set pdn(m6_offset) 1.449
+set pdn(copy_layer) M6
+# M7 and M9 pitches are targets that the flow rounds to divide the copy's width, and the M8 pitch is the
+# copy's own M6 pitch. Sized by static drop runs with each copy at 208 mW at 0.7 V.
 set pdn(m7_width) 0.544
-set pdn(m7_spacing) 0.256
-set pdn(m7_pitch) 21.6
-set pdn(m7_offset) 5.0
-set pdn(m8_width) 1.6
-set pdn(m8_spacing) 1.0
-set pdn(m8_pitch) 43.2
-set pdn(m8_offset) 10.0
-set pdn(m9_width) 1.6
-set pdn(m9_spacing) 1.0
-set pdn(m9_pitch) 43.2
-set pdn(m9_offset) 10.0
+set pdn(m7_spacing) 0.072
+set pdn(m7_pitch) 1.62
+set pdn(m8_width) 0.96
+set pdn(m8_spacing) 0.5
+set pdn(m9_width) 0.96
+set pdn(m9_spacing) 0.5
+set pdn(m9_pitch) 3.24
 set pdn(m6_m7_cut_pitch) {0.078 0.078}
 set pdn(m8_m9_cut_pitch) {0.114 0.114}
 # The platform gives M8 and M9 no resistance; these are the extraction rules' values.
