@@ -45,7 +45,7 @@ set pdn(copy_layer) M6
 # copy's own M6 pitch. Sized by static drop runs with each copy at 208 mW at 0.7 V.
 set pdn(m7_width) 0.544
 set pdn(m7_spacing) 0.072
-set pdn(m7_pitch) 1.62
+set pdn(m7_pitch) 3.24
 set pdn(m8_width) 0.96
 set pdn(m8_spacing) 0.5
 set pdn(m9_width) 0.96
