@@ -763,8 +763,8 @@ of two abutted copies, the two halves take 637.4 ps of the 718.7 ps that the
 cycle leaves after uncertainty, so 81.3 ps remain for the clock skew between
 the copies and the port buffers of the pair. The layout flow times the stream
 ports against 420 ps rather than 400 ps, so that each edge keeps 20 ps for the
-port buffers and strip wires of a top such as the pair. The APB ports have 5 ns each way
-on a 10 ns clock and are not critical.
+port buffers and strip wires of a top such as the pair. The APB ports have
+5 ns each way on a 10 ns clock and are not critical.
 
 Clock tree
 ~~~~~~~~~~
@@ -782,11 +782,13 @@ Power grid
 ~~~~~~~~~~
 
 The grid has rails on M1 and M2 and straps on M5 and M6 over the whole macro,
-SRAMs included, whose M4 power pins are reached from M5. The M5 straps are
-0.312 um wide and the M6 straps 0.288 um, each pair of VDD and VSS every
-5.4 um. The M6 straps are the macro's supply pins for the chip's grid on M7 and
-above, and the stream pins take the M6 tracks between them. The static IR-drop limit of 2% per rail is shared between the
-levels because their drops add.
+SRAMs included, whose M4 power pins are reached from M5. A VDD and VSS pair of
+M5 straps, 0.216 um wide, stands every 2.7 um, so that no cell is more than
+1.35 um of thin rail from a strap. A pair of M6 straps, 0.288 um wide, stands
+every 5.4 um from the core's foot, so that the last pair lies inside its top
+edge. The M6 straps are the macro's supply pins for the chip's grid on M7 and
+above, and the stream pins take the M6 tracks between them. The static IR-drop
+limit of 2% per rail is shared between the levels because their drops add.
 
 .. list-table:: IR-drop budget at 0.63 V
    :header-rows: 1

@@ -1,6 +1,44 @@
 Liberty views against the macro
 ===============================
 
+Second run
+----------
+
+Run ``liberty2`` compared the views of run ``route2`` (commit bd8b353) in the same way, after the port buffers
+were put back beside their pins. Every corner passes.
+
+.. list-table:: Worst difference per arc class
+   :header-rows: 1
+
+   * - corner
+     - setup
+     - hold
+     - clock-to-output, max
+     - clock-to-output, min
+   * - SS
+     - +0.99 ps
+     - -0.13 ps
+     - -0.49 ps
+     - +5.99 ps (+1.49%)
+   * - TT
+     - -0.89 ps
+     - +0.10 ps
+     - -0.32 ps
+     - +1.68 ps (+1.43%)
+   * - FF
+     - -0.94 ps
+     - -0.09 ps
+     - -0.21 ps
+     - +2.20 ps (+0.86%)
+
+The output arcs of ``route1`` were fast by up to 3.07% because placement and setup repair had pulled port
+buffers up to 35 um from their pins, and the views index an output's load by the whole port net. The flow now
+moves each port buffer beside its pin after global placement and again after the tree's repair, so the port
+net is a few microns long. The worst arcs left are scan outputs.
+
+First run
+---------
+
 Run ``liberty1`` compared every port arc of the views of run ``route1`` with the routed macro's own extracted
 timing at each corner (2,648 arcs a corner), with the views' delay arcs taken with the 5% derate that the chip's
 timer applies.

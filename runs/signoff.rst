@@ -1,5 +1,52 @@
-First whole sign-off run
-========================
+Whole sign-off runs
+===================
+
+Second run: SIGNOFF PASS
+------------------------
+
+Run ``signoff2`` was ``signoff run signoff/gcal.toml --record`` on the routed macro of run ``route2`` (commit
+bd8b353, flow at eight threads). It took 43 minutes on six cores and ended in SIGNOFF PASS::
+
+    PASS  lock, size, design, structure, placement, bench, crossings, coverage, grid, equiv, rtl, lvs,
+          electrical, parasitics, slack, corners, power, gatesim, macros, routing, clocks, exceptions,
+          constrained, sdc, ir, drc, mutants, goals
+    N/A   antenna (the kit has no antenna rules), frozen, rebuilt, levels, faults, record (16 figures
+          written to runs/signoff.csv)
+    figures: synth_cells=85963 placed_cells=100038 cell_area_um2=14706 power_mw=208.3 setup_slack_ns=0.038205
+             hold_slack_ns=0.0083 clock_latency_ns=0.2715 clock_skew_ns=0.0353 ir_drop_pct=0.370
+    SIGNOFF PASS gcal: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: Changes from ``signoff1``
+   :header-rows: 1
+
+   * - figure
+     - ``signoff1``
+     - ``signoff2``
+   * - static drop, worst rail
+     - 1.13% (SRAMs not counted)
+     - 0.37%
+   * - setup slack, worst of modes and corners
+     - +33.7 ps
+     - +38.2 ps
+   * - hold slack, worst of modes and corners
+     - +8.1 ps
+     - +8.3 ps
+   * - core_clk latency at SS (mean of the registers), skew
+     - 
+     - 271.5 ps, 35.3 ps
+   * - power at TT with the workload's activity
+     - 148.0 mW (SRAMs not counted)
+     - 208.3 mW
+
+The drop was fixed by the grid changes of runs ``ir2`` to ``ir4`` (``ir.rst``). The port buffers now stand at
+their pins, and the layout flow keeps 20 ps of stream slack for a top, which cost nothing at sign-off. The
+mutant survivors are the four argued in ``bench.rst`` (7, 91, 104 and 111). DRC ran on 126 of the die's 630
+windows, as the command draws them. Because the pair's run had found M4.S.2 markers inside the copies of run
+``route1``, the kit's deck was also run on clips of the eight SRAM pin channels of ``route2`` and found no
+M4.S.2 marker there, where the same clip of ``route1`` gave 66.
+
+First run
+---------
 
 Run ``signoff1`` was the first whole ``signoff run signoff/gcal.toml`` on the routed macro of run ``route1``
 (commit 9f81bf8), with the pending list of the placed design still in place. It took 61 minutes on four cores.
