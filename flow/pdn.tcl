@@ -31,13 +31,50 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
+# drop the SRAM vias at the ends of the supply bars
+# A via where an M5 strap meets the end of an SRAM's M4 supply bar takes the bar's whole height, an even
+# multiple of the M4 width, which the kit's deck forbids, and ends 24 nm short of the SRAM's next signal pin.
+# Each bar keeps the vias under the straps that cross it fully.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+set m4 [$tech findLayer M4]
+set m4_width [$m4 getWidth]
+set edge_reach [expr {round(0.15 * $dbu)}]
+set ram_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend ram_boxes [$inst getBBox] }
+}
+set dropped 0
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} continue
+            set pad ""
+            foreach via_box [$box getViaBoxes] {
+                if {[$via_box getTechLayer] eq $m4} { set pad $via_box }
+            }
+            if {$pad eq ""} continue
+            set height [expr {[$pad yMax] - [$pad yMin]}]
+            set at_end [expr {$height % (2 * $m4_width) == 0}]
+            foreach ram $ram_boxes {
+                if {[$pad yMin] >= [$ram yMax] || [$pad yMax] <= [$ram yMin]} continue
+                if {[$pad xMin] < [$ram xMin] + $edge_reach && [$pad xMax] > [$ram xMin]} { set at_end 1 }
+                if {[$pad xMax] > [$ram xMax] - $edge_reach && [$pad xMin] < [$ram xMax]} { set at_end 1 }
+            }
+            if {$at_end} {
+                odb::dbSBox_destroy $box
+                incr dropped
+            }
+        }
+    }
+}
+puts "pdn: $dropped SRAM vias at bar ends dropped"
+
 # keep routing off the abutting edges
 # Two copies abut west to east. Signal wires stay a little over half the least spacing inside those edges, on
 # every routing layer; on M6 the stream pins and the supply straps, which meet their twins in the next copy,
 # keep their place at the edge.
-set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-set dbu [$tech getDbUnitsPerMicron]
 set die [$block getDieArea]
 set keepout [expr {round($floorplan(edge_keepout) * $dbu)}]
 set edge_layers {}

@@ -35,10 +35,12 @@ set floorplan(max_layer) M6
 
 # power grid
 # Most of the drop lies in the thin M1 and M2 rails between M5 straps, so the M5 straps stand every 2.7 um.
-# The M6 straps keep the kit's 5.4 um pitch, and their offset puts the last pair inside the core's top edge,
-# over the SRAM pin channels, where the clock buffers of the SRAMs sit.
+# At 0.312 um they meet the SRAMs' supply bars with arrays of the kit's fixed vias, whose M4 pads are one
+# track high; at 0.216 um the generated vias take the bars' whole height, which the kit's deck forbids. The
+# M6 straps keep the kit's 5.4 um pitch, and their offset puts the last pair inside the core's top edge, over
+# the SRAM pin channels, where the clock buffers of the SRAMs sit.
 set pdn(rail_width) 0.018
-set pdn(m5_width) 0.216
+set pdn(m5_width) 0.312
 set pdn(m5_spacing) 0.072
 set pdn(m5_pitch) 2.7
 set pdn(m5_offset) 0.300
