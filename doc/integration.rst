@@ -4,7 +4,7 @@ Integrating gcal
 ``gcal`` is delivered as a hardened ASAP7 block of 340.20 x 170.10 um that you place sixteen times in a row,
 each copy abutting the next with its east edge on the next copy's west edge. This note gives what you need to
 place, power, clock and time the copies. The ports and their behaviour are specified in the interface
-document, and the figures below come from run ``route2`` and its whole sign-off run ``signoff2``, which passed.
+document, and the figures below come from run ``route3`` and its whole sign-off run ``signoff3``, which passed.
 
 Hand-off views
 --------------
@@ -59,10 +59,10 @@ every pair. Space the V6 cuts at 78 nm and the V8 cuts at 114 nm, since the defa
 cut spacing.
 
 The static drop limit of 2% is shared: 0.6% inside the block and 1.4% for your grid. Inside the block the drop
-is 0.37% with 208.3 mW a copy at TT (``signoff2``, with the workload's activity and each SRAM at 3 mW). The
+is 0.37% with 208.4 mW a copy at TT (``signoff3``, with the workload's activity and each SRAM at 3 mW). The
 pair's grid is an example that meets your share: M7 straps 0.544 um wide every 3.24 um, M8 0.96 um wide over
 each pair of the block's straps, and M9 0.96 um wide every 3.24 um, every M9 strap a supply pin. With both
-copies at 208 mW it drops 0.47% on VDD and 0.52% on VSS (``pair3``). Your bumps and their spacing add to that
+copies at 208 mW it drops 0.47% on VDD and 0.52% on VSS (``pair4``). Your bumps and their spacing add to that
 figure, and it is not included here.
 
 Clocks
@@ -72,7 +72,7 @@ Clocks
 the block's own clock insertion in every arc and in their clock tree path groups, so balance your tree to
 the block's clock pin with that latency in mind. Inside the block:
 
-.. list-table:: core_clk inside the block (``route2``)
+.. list-table:: core_clk inside the block (``route3``)
    :header-rows: 1
 
    * - corner
@@ -80,29 +80,29 @@ the block's clock pin with that latency in mind. Inside the block:
      - mean arrival at the registers
      - skew
    * - SS
-     - 297.5 ps
-     - 274.1 ps
-     - 36.4 ps
+     - 289.2 ps
+     - 271.3 ps
+     - 23.6 ps
    * - TT
-     - 221.0 ps
-     - 201.6 ps
-     - 30.3 ps
+     - 216.0 ps
+     - 201.0 ps
+     - 23.8 ps
    * - FF
-     - 179.7 ps
-     - 160.7 ps
-     - 29.3 ps
+     - 177.1 ps
+     - 161.2 ps
+     - 27.0 ps
 
 Port timing
 -----------
 
 The stream ports have 400 ps outside the block on each side, counted from the mean clock arrival at the
 block's registers, and the APB ports 5 ns. With copies abutted and their clock pins balanced, the seam between
-two copies has +263.8 ps of setup and +162.7 ps of hold at SS in flat timing (``pair3``). The layout keeps
+two copies has +241.7 ps of setup and +152.9 ps of hold at SS in flat timing (``pair4``). The layout keeps
 20 ps of each stream budget for a top's port buffers.
 
 A top whose registers all lie inside the copies has no register of its own to count port budgets from. The
 sign-off command then counts them from the clock's source edge, and the copies' arcs, which carry their own
-insertion, miss by about 370 ps. Time such a top flat, with both copies' netlists and each copy's parasitics
+insertion, miss by about 330 ps at SS. Time such a top flat, with both copies' netlists and each copy's parasitics
 read by path, as ``make pair-flat-timing`` does: that counts from the registers' own arrival.
 
 Test

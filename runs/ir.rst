@@ -35,6 +35,11 @@ layout, with the power of the sustained workload (208 mW in all, SRAMs included)
      - 0.37%
      - 0.36%
      - SRAM clock buffer in the top row at x = 70 um (VDD), clock buffer beside the broadcast SRAM (VSS)
+   * - ``signoff3``
+     - as ``ir4``, M5 0.312 um, no SRAM vias at the supply bars' ends
+     - 0.37%
+     - 0.37%
+     - 
 
 Run ``ir2`` (commit 325506e, eight threads) moved the peak to the top row of the 6 um pin
 channels between facing SRAMs, where the SRAM clock buffers and one branch buffer of the tree sit. The last
@@ -45,7 +50,8 @@ in the M1 and M2 rails, which are 18 nm wide and carried current up to 2.7 um to
 ``ir4`` halved the M5 pitch with straps of 0.216 um (the kit allows 0.12, 0.216 and 0.312 um on M5), which
 adds 38% of M5 metal and halves the rail length; the drop fell to 0.37% and 0.36%.
 
-``ir3`` and ``ir4`` were laid out at four threads in scratch checkouts, so their cell counts differ a little
-from the committed eight-thread flow; ``ir4`` routed with no violation and +29.7 ps of setup slack at SS. Its
-settings are the ones committed, and the whole sign-off run of the committed flow gives the figures that
-count.
+``ir3`` and ``ir4`` were laid out in scratch checkouts; ``ir4`` routed with no violation and +29.7 ps of
+setup slack at SS, and its settings were committed as ``route2``. The pair's DRC then showed that the
+0.216 um straps met the SRAMs' supply bars with vias as tall as the bars, which the kit's deck forbids, so
+``route3`` widened the straps to 0.312 um at the same pitch and dropped the vias at the bars' ends. Its whole
+sign-off run ``signoff3`` gives the figures that count: 0.37% on both rails.

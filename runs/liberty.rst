@@ -1,6 +1,13 @@
 Liberty views against the macro
 ===============================
 
+Third run
+---------
+
+Run ``liberty3`` compared the views of run ``route3`` (commit ac1bb63). Every corner passes: the worst
+clock-to-output difference is +7.45 ps (+2.03%) at SS, +3.52 ps (+1.28%) at TT and +2.46 ps (+1.05%) at FF,
+all on scan outputs, and every setup and hold arc agrees within 0.82 ps.
+
 Second run
 ----------
 

@@ -1,5 +1,87 @@
+Pair layout runs
+================
+
+Runs ``pair2`` to ``pair4``
+---------------------------
+
+Run ``pair2`` rebuilt the pair on the views of ``route2`` with four changes, each from a failure of ``pair1``:
+
+* The port buffers are BUFx6f cells beside the pair's pins, kept from resizing. In ``pair1`` they were BUFx2
+  cells up to 20 um from the pins, and the chained outputs lost 30 ps to them in flat timing.
+* The grid reads the copy's M6 straps from its view and continues them in the strips. M7, M8 and M9 are
+  aligned to the copies, and every M9 strap is a supply pin over its whole length. The static drop fell from
+  9.76% and 9.55% to 0.33% and 0.36% with each copy at 208 mW.
+* Each of the 275 seam nets gets a minimum-width M6 wire inside its two abutting pins, so extraction
+  annotates every loaded net (about 1.2 ohm and 0.01 to 0.03 fF each).
+* Flat timing reads the parasitics before the constraints, so that the port budgets pick their reference
+  register on the extracted clock tree, and runs at TT as well.
+
+Run ``pair3`` spaced the M7 straps at 3.24 um instead of 1.62 um, which leaves more of M7 to the chip, for a
+drop of 0.47% on VDD and 0.52% on VSS. M7 at 6.48 um gave 0.39% and 0.63%. Its whole sign-off run ended in
+SIGNOFF FAIL::
+
+    PASS  size, structure, equiv, design, rtl, placement, parasitics, electrical, corners, crossings, clocks,
+          constrained, exceptions, sdc, bench, gatesim, grid, coverage, routing, macros, power, ir, lvs,
+          mutants, levels
+    OPEN  slack        27 of 36 items passed
+            fail output_setup/func/SS: -0.33367 ns (at least 0), u_copy1/vis_out_data[75] to vis_out_data[75]
+            fail hold/func/SS: -0.31852 ns (at least 0), res_in_data[35] to u_copy0/res_in_data[35]
+    FAIL  drc          3 of 5 items passed
+            fail rule/M4.S.2: 18 of 'Min. horizontal spacing between M4 : 40nm' at (504.02, 60.77) in gcal_pair ...
+            fail rule/M4.W.3: 17140 of 'M4 vertical width may not be an even integer multiple of its minimum
+                 width' at (404.29, 163.97) in gcal_pair ...
+
+Both DRC rules were broken inside the copies, by the macro's own grid. With M5 straps of 0.216 um, the vias
+that join them to the SRAMs' 96 nm M4 supply bars were generated as tall as the bars, an even multiple of the
+M4 width. Where a strap met the end of a bar, the via ended 24 nm short of the SRAM's next signal pin. The
+macro's own run does not report either, because there the SRAMs are black boxes drawn from their abstracts
+and the markers fall on their drawn pins. The macro's grid went back to 0.312 um straps, which take the kit's fixed via arrays one track high,
+and drops the 660 vias at bar ends (run ``route3``). The kit's deck on clips of every SRAM pin edge of
+``route3`` finds neither rule.
+
+The port budgets fail as in ``pair1``. The sign-off command counts them from the mean clock arrival of
+registers outside hardened blocks, and the pair has none, so they count from the clock's source edge while the
+copies' arcs carry each copy's insertion. This stays open as a fault of the command. Flat timing, which counts
+from the copies' registers, stands in.
+
+Run ``pair4`` is the pair of ``pair3`` on the views of ``route3``. Its whole sign-off run
+(``signoff run signoff/gcal_pair.toml --record``, 16 minutes on twelve cores) ended in SIGNOFF OPEN::
+
+    PASS  every check but the ones below, 27 in all; drc ran on 260 of the die's 1296 windows
+    OPEN  slack        27 of 36 items passed
+            fail output_setup/func/SS: -0.32662 ns (at least 0), u_copy1/res_out_ant[4] to res_out_ant[4]
+            fail hold/func/SS: -0.31036 ns (at least 0), vis_in_data[123] to u_copy0/vis_in_data[123]
+    N/A   frozen, antenna, rebuilt, goals, faults, record (13 figures written to runs/signoff.csv)
+    SIGNOFF OPEN gcal_pair (not signed off): 27 passed; open: slack
+
+The static drop is 0.47% on VDD and 0.52% on VSS. Flat timing of both copies (``make pair-flat-timing``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup, whole pair
+     - hold, whole pair
+     - setup across the seam
+     - hold across the seam
+   * - SS
+     - +14.2 ps
+     - +19.1 ps
+     - +241.7 ps
+     - +152.9 ps
+   * - TT
+     - +92.3 ps
+     - +10.9 ps
+     - +368.0 ps
+     - +116.3 ps
+   * - FF
+     - +135.7 ps
+     - +7.6 ps
+     - +439.8 ps
+     - +93.2 ps
+
 First pair layout
-=================
+-----------------
 
 Run ``pair1`` placed two copies of the routed macro (views of run ``route1``) abutted west to east in a die of
 712.152 x 178.470 um, with strips of 16.416 um on the west and east and 8.64 um on the south for the pair's 997

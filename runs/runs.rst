@@ -71,7 +71,7 @@ fill; the 20 SRAMs add 25,111.2 um2.
      - 98,518
      - 14,511
    * - ``ir1``
-     - this commit's settings
+     - 5060d51
      - finish, with M5 straps of 0.312 um
      - +36.2 (FF +147.9)
      - 0
@@ -101,5 +101,116 @@ fill; the 20 SRAMs add 25,111.2 um2.
      - 997 of the pair's own
      - 79.3
 
-Records: ``lanes.rst``, ``place.rst``, ``bench.rst``, ``route.rst``, ``signoff.rst``, ``pair.rst``,
+   * - ``ir2``
+     - 325506e
+     - finish, M6 straps every 5.4 um, port buffers at their pins; static drop 0.64% / 0.63%
+     - +16.3 (FF +109.4)
+     - 0
+     - +8.7 (FF +4.4)
+     - 0
+     - 0
+     - 99,915
+     - 14,636.3
+   * - ``ir3``, ``ir4``
+     - bd8b353 (scratch)
+     - static drop with the M6 offset at 0 (0.60% / 0.58%), then M5 every 2.7 um (0.37% / 0.36%)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``route2``
+     - bd8b353
+     - finish, GDS, views
+     - +29.7 (FF +134.5)
+     - 0
+     - +18.2 (FF +8.4)
+     - 0 (56 gcell edges over the adjusted capacity, all with free tracks)
+     - 0
+     - 100,038
+     - 14,706.1
+   * - ``liberty2``
+     - bd8b353
+     - Liberty views of ``route2`` against its extracted timing: pass at every corner
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``signoff2``
+     - bd8b353
+     - whole sign-off of ``route2``: SIGNOFF PASS
+     - +38.2
+     - 0
+     - +8.3
+     - 0
+     - 0 (DRC and LVS pass)
+     - 100,038
+     - 14,706
+   * - ``pair2``
+     - abf3ea2
+     - pair on the views of ``route2``, strong port buffers, sized grid, wired seam
+     - flat +29.7
+     - 0
+     - flat +8.4
+     - 0
+     - 0
+     - 976 of the pair's own
+     - 124.1
+   * - ``pair3``
+     - 5d58454
+     - pair with M7 every 3.24 um, whole sign-off: DRC inside the copies fails, ports open
+     - -333.7 (ports on the copies' views; flat +22.4)
+     - 
+     - -318.5 (flat +8.4)
+     - 0
+     - 17,158 markers (M4.W.3, M4.S.2) inside the copies
+     - 976 of the pair's own
+     - 124.1
+   * - ``route3``
+     - ac1bb63
+     - finish, GDS, views; M5 straps of 0.312 um, no SRAM vias at bar ends
+     - +25.3 (FF +138.1)
+     - 0
+     - +19.1 (FF +7.6)
+     - 0 (152 gcell edges over the adjusted capacity, all with free tracks)
+     - 0
+     - 98,084
+     - 14,530.5
+   * - ``liberty3``
+     - ac1bb63
+     - Liberty views of ``route3`` against its extracted timing: pass at every corner
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``signoff3``
+     - ac1bb63
+     - whole sign-off of ``route3``: SIGNOFF PASS
+     - +34.3
+     - 0
+     - +7.7
+     - 0
+     - 0 (DRC and LVS pass)
+     - 98,084
+     - 14,531
+   * - ``pair4``
+     - ac1bb63
+     - pair on the views of ``route3``, whole sign-off: SIGNOFF OPEN (port budgets)
+     - -326.6 (ports on the copies' views; flat +14.2)
+     - 
+     - -310.4 (flat +7.6)
+     - 0
+     - 0 (DRC and LVS pass)
+     - 976 of the pair's own
+     - 124.1
+
+Records: ``lanes.rst``, ``place.rst``, ``bench.rst``, ``route.rst``, ``signoff.rst``, ``ir.rst``, ``pair.rst``,
 ``liberty.rst``.

@@ -1,6 +1,23 @@
 Whole sign-off runs
 ===================
 
+Third run: SIGNOFF PASS
+-----------------------
+
+Run ``signoff3`` was ``signoff run signoff/gcal.toml --record`` on the routed macro of run ``route3`` (commit
+ac1bb63), whose grid has M5 straps of 0.312 um every 2.7 um and no SRAM vias at the supply bars' ends (see
+``pair.rst`` for why). It took 24 minutes on eight cores and ended in SIGNOFF PASS::
+
+    PASS  every check but the six below, 28 in all
+    N/A   antenna, frozen, rebuilt, levels, faults, record (16 figures written to runs/signoff.csv)
+    figures: synth_cells=85963 placed_cells=98084 cell_area_um2=14531 power_mw=208.4 setup_slack_ns=0.034325
+             hold_slack_ns=0.007733 clock_latency_ns=0.2611 clock_skew_ns=0.0351 ir_drop_pct=0.369
+    SIGNOFF PASS gcal: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The static drop is 0.37% on both rails. DRC ran on 126 of the die's 630 windows, and 231,275 markers lay in
+the 12 rules that stock blocks break too. The mutant survivors are the four of ``bench.rst``. Its figures
+stand in ``runs/signoff.csv``.
+
 Second run: SIGNOFF PASS
 ------------------------
 
@@ -41,9 +58,9 @@ bd8b353, flow at eight threads). It took 43 minutes on six cores and ended in SI
 The drop was fixed by the grid changes of runs ``ir2`` to ``ir4`` (``ir.rst``). The port buffers now stand at
 their pins, and the layout flow keeps 20 ps of stream slack for a top, which cost nothing at sign-off. The
 mutant survivors are the four argued in ``bench.rst`` (7, 91, 104 and 111). DRC ran on 126 of the die's 630
-windows, as the command draws them. Because the pair's run had found M4.S.2 markers inside the copies of run
-``route1``, the kit's deck was also run on clips of the eight SRAM pin channels of ``route2`` and found no
-M4.S.2 marker there, where the same clip of ``route1`` gave 66.
+windows, as the command draws them; runs with ``--only drc --seed`` 2, 3 and 4 drew 378 more and passed too.
+The pair's run ``pair3`` then found M4.W.3 and M4.S.2 markers inside the copies of ``route2``, at the SRAMs'
+supply vias, which the macro's own run does not report (``pair.rst``); ``route3`` removes them.
 
 First run
 ---------
