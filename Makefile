@@ -19,7 +19,7 @@ all: place
 # stage stamps
 # A stamp holds a hash of its stage's input files and of its rows of the settings, and is written again only
 # when that hash changes. Stages depend on stamps, not on dates, so a stage runs again only when the content
-# of its inputs changes.
+# of its inputs changes. Each stamp waits for the stage before it, so that it hashes that stage's new output.
 settings = grep -E '^set ($(subst $(eval) ,|,$(1)))\(' $(SETTINGS)
 define stamp
 @mkdir -p $(@D)
@@ -40,55 +40,55 @@ $(BUILD)/synth/$(TOP).v: $(BUILD)/synth.stamp
 synth: $(BUILD)/synth/$(TOP).v
 
 # floorplan: outline, macros, pins, taps
-$(BUILD)/floorplan.stamp: FORCE
+$(BUILD)/floorplan.stamp: FORCE $(BUILD)/synth/$(TOP).v
 	$(call stamp,$(BUILD)/synth/$(TOP).v flow/floorplan.tcl flow/libraries.tcl constraints/gcal_flow.sdc constraints/gcal_func.sdc,design synth floorplan pdn)
 
-$(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp $(BUILD)/synth/$(TOP).v
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
 	GCAL_BUILD=$(BUILD) $(LAYOUT) flow/floorplan.tcl > $(BUILD)/floorplan.log 2>&1 || { tail -20 $(BUILD)/floorplan.log; exit 1; }
 	grep '^floorplan:' $(BUILD)/floorplan.log
 
 floorplan: $(BUILD)/floorplan.odb
 
 # power grid
-$(BUILD)/pdn.stamp: FORCE
+$(BUILD)/pdn.stamp: FORCE $(BUILD)/floorplan.odb
 	$(call stamp,$(BUILD)/floorplan.odb flow/pdn.tcl,design floorplan pdn)
 
-$(BUILD)/pdn.odb: $(BUILD)/pdn.stamp $(BUILD)/floorplan.odb
+$(BUILD)/pdn.odb: $(BUILD)/pdn.stamp
 	GCAL_BUILD=$(BUILD) $(LAYOUT) flow/pdn.tcl > $(BUILD)/pdn.log 2>&1 || { tail -20 $(BUILD)/pdn.log; exit 1; }
 	grep '^pdn:' $(BUILD)/pdn.log
 
 pdn: $(BUILD)/pdn.odb
 
 # scan flop swap
-$(BUILD)/scan.stamp: FORCE
+$(BUILD)/scan.stamp: FORCE $(BUILD)/pdn.odb
 	$(call stamp,$(BUILD)/pdn.odb flow/scan.tcl,design scan)
 
-$(BUILD)/scan.odb: $(BUILD)/scan.stamp $(BUILD)/pdn.odb
+$(BUILD)/scan.odb: $(BUILD)/scan.stamp
 	GCAL_BUILD=$(BUILD) $(LAYOUT) flow/scan.tcl > $(BUILD)/scan.log 2>&1 || { tail -20 $(BUILD)/scan.log; exit 1; }
 	grep '^scan:' $(BUILD)/scan.log | grep -v 'kept off'
 
 scan: $(BUILD)/scan.odb
 
 # first global placement, for the stitch
-$(BUILD)/gplace.stamp: FORCE
+$(BUILD)/gplace.stamp: FORCE $(BUILD)/scan.odb
 	$(call stamp,$(BUILD)/scan.odb flow/gplace.tcl,design synth floorplan place)
 
-$(BUILD)/gplace.odb: $(BUILD)/gplace.stamp $(BUILD)/scan.odb
+$(BUILD)/gplace.odb: $(BUILD)/gplace.stamp
 	GCAL_BUILD=$(BUILD) $(LAYOUT) flow/gplace.tcl > $(BUILD)/gplace.log 2>&1 || { tail -20 $(BUILD)/gplace.log; exit 1; }
 
 # scan stitch by location
-$(BUILD)/stitch.stamp: FORCE
+$(BUILD)/stitch.stamp: FORCE $(BUILD)/gplace.odb
 	$(call stamp,$(BUILD)/gplace.odb flow/stitch.tcl,design scan)
 
-$(BUILD)/stitch.odb: $(BUILD)/stitch.stamp $(BUILD)/gplace.odb
+$(BUILD)/stitch.odb: $(BUILD)/stitch.stamp
 	GCAL_BUILD=$(BUILD) $(LAYOUT) flow/stitch.tcl > $(BUILD)/stitch.log 2>&1 || { tail -20 $(BUILD)/stitch.log; exit 1; }
 	grep '^stitch:' $(BUILD)/stitch.log
 
 # timing-driven placement, repair and legalization, with reports
-$(BUILD)/place.stamp: FORCE
+$(BUILD)/place.stamp: FORCE $(BUILD)/stitch.odb
 	$(call stamp,$(BUILD)/stitch.odb flow/place.tcl flow/port_buffers.tcl flow/report.tcl,design synth floorplan place report)
 
-$(BUILD)/place.odb: $(BUILD)/place.stamp $(BUILD)/stitch.odb
+$(BUILD)/place.odb: $(BUILD)/place.stamp
 	GCAL_BUILD=$(BUILD) $(LAYOUT) flow/place.tcl > $(BUILD)/place.log 2>&1 || { tail -20 $(BUILD)/place.log; exit 1; }
 	GCAL_BUILD=$(BUILD) GCAL_STAGE=place $(LAYOUT) flow/report.tcl > $(BUILD)/report.log 2>&1 || { tail -20 $(BUILD)/report.log; exit 1; }
 	cat $(BUILD)/reports/place.rpt

@@ -25,10 +25,10 @@ grep '^$(1):' $(BUILD)/$(1).log
 endef
 
 # clock tree, with timing repair at the slow and fast corners
-$(BUILD)/cts.stamp: FORCE
+$(BUILD)/cts.stamp: FORCE $(BUILD)/place.odb
 	$(call backend_stamp,$(BUILD)/place.odb flow/cts.tcl flow/port_buffers.tcl $(BACKEND_COMMON) $(BACKEND_SDC),design floorplan pdn corners cts)
 
-$(BUILD)/cts.odb: $(BUILD)/cts.stamp $(BUILD)/place.odb
+$(BUILD)/cts.odb: $(BUILD)/cts.stamp
 	$(call backend_stage,cts)
 
 cts: $(BUILD)/cts.odb
@@ -49,46 +49,46 @@ $(BUILD)/reports/final_clock.rpt: $(BUILD)/final.odb flow/clock_report.tcl
 clock-report: $(BUILD)/reports/cts_clock.rpt $(BUILD)/reports/final_clock.rpt
 
 # global route and antenna repair
-$(BUILD)/grt.stamp: FORCE
+$(BUILD)/grt.stamp: FORCE $(BUILD)/cts.odb
 	$(call backend_stamp,$(BUILD)/cts.odb flow/grt.tcl $(BACKEND_COMMON) $(BACKEND_SDC),design floorplan corners cts grt)
 
-$(BUILD)/grt.odb: $(BUILD)/grt.stamp $(BUILD)/cts.odb
+$(BUILD)/grt.odb: $(BUILD)/grt.stamp
 	$(call backend_stage,grt)
 
 grt: $(BUILD)/grt.odb
 
 # detailed route
-$(BUILD)/drt.stamp: FORCE
+$(BUILD)/drt.stamp: FORCE $(BUILD)/grt.odb
 	$(call backend_stamp,$(BUILD)/grt.odb flow/drt.tcl $(BACKEND_COMMON) $(BACKEND_SDC),design floorplan corners drt finish)
 
-$(BUILD)/drt.odb: $(BUILD)/drt.stamp $(BUILD)/grt.odb
+$(BUILD)/drt.odb: $(BUILD)/drt.stamp
 	$(call backend_stage,drt)
 
 drt: $(BUILD)/drt.odb
 
 # routed ECO for the last violations
-$(BUILD)/eco.stamp: FORCE
+$(BUILD)/eco.stamp: FORCE $(BUILD)/drt.odb
 	$(call backend_stamp,$(BUILD)/drt.odb flow/eco.tcl $(BACKEND_COMMON) $(BACKEND_SDC) constraints/gcal_shift.sdc,design floorplan corners cts drt eco finish)
 
-$(BUILD)/eco.odb: $(BUILD)/eco.stamp $(BUILD)/drt.odb
+$(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	$(call backend_stage,eco)
 
 eco: $(BUILD)/eco.odb
 
 # fill, checks, final database and DEF, netlist, parasitics of each corner
-$(BUILD)/finish.stamp: FORCE
+$(BUILD)/finish.stamp: FORCE $(BUILD)/eco.odb
 	$(call backend_stamp,$(BUILD)/eco.odb flow/finish.tcl $(BACKEND_COMMON) $(BACKEND_SDC),design floorplan corners finish)
 
-$(BUILD)/final.odb: $(BUILD)/finish.stamp $(BUILD)/eco.odb
+$(BUILD)/final.odb: $(BUILD)/finish.stamp
 	$(call backend_stage,finish)
 
 finish: $(BUILD)/final.odb
 
 # GDS merge
-$(BUILD)/gds.stamp: FORCE
+$(BUILD)/gds.stamp: FORCE $(BUILD)/final.odb
 	$(call backend_stamp,$(BUILD)/final.odb flow/gds.py,gds)
 
-$(BUILD)/views/gcal.gds: $(BUILD)/gds.stamp $(BUILD)/final.odb
+$(BUILD)/views/gcal.gds: $(BUILD)/gds.stamp
 	@mkdir -p $(@D)
 	$(PYTHON_EXE) flow/gds.py $(BUILD)/final.def $@ > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
 	grep '^gds:' $(BUILD)/gds.log
@@ -96,10 +96,10 @@ $(BUILD)/views/gcal.gds: $(BUILD)/gds.stamp $(BUILD)/final.odb
 gds: $(BUILD)/views/gcal.gds
 
 # LEF abstract, netlist and one Liberty model for each corner, each in a session of its own
-$(BUILD)/views.stamp: FORCE
+$(BUILD)/views.stamp: FORCE $(BUILD)/final.odb
 	$(call backend_stamp,$(BUILD)/final.odb flow/views.tcl $(BACKEND_COMMON) $(BACKEND_SDC),design corners views)
 
-$(BUILD)/views/gcal.lef: $(BUILD)/views.stamp $(BUILD)/final.odb
+$(BUILD)/views/gcal.lef: $(BUILD)/views.stamp
 	@mkdir -p $(@D)
 	for corner in $(VIEW_CORNERS); do \
 		GCAL_BUILD=$(BUILD) GCAL_VIEW_CORNER=$$corner $(LAYOUT) flow/views.tcl > $(BUILD)/views_$$corner.log 2>&1 \
