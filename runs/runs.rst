@@ -213,4 +213,5 @@ fill; the 20 SRAMs add 25,111.2 um2.
      - 124.1
 
 Records: ``lanes.rst``, ``place.rst``, ``bench.rst``, ``route.rst``, ``signoff.rst``, ``ir.rst``, ``pair.rst``,
-``liberty.rst``.
+``liberty.rst``. ``signoff.csv`` is written by the sign-off command's ``--record`` option, last by the runs
+``signoff3`` and ``pair4``.
