@@ -84,3 +84,8 @@ max = 1064                     # 1,024 cycles at four lanes plus the 40-cycle bo
 figure = "solve_128_cycles"
 value = "128 * bench_iteration_cycles + bench_channel_overhead_cycles"
 max = 164794
+
+# outline at RTL freeze: 340.20 x 170.10 um, height to width 1:2 at 66% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 57870
