@@ -7,11 +7,14 @@ PAIR_RTL = $(shell sed -e 's,//.*,,' -e 's,\#.*,,' $(PAIR_RTL_LIST) | grep -v '^
 .PHONY: pair-synth pair-early
 
 # synthesis, with each copy as a black box
-$(PAIR_BUILD)/synth/gcal_pair.v: $(PAIR_RTL_LIST) $(PAIR_RTL) tools/synth_pair.tcl flow/settings.tcl constraints/gcal_pair_func.sdc
+$(PAIR_BUILD)/synth.stamp: FORCE
+	$(call pair_stamp,$(PAIR_RTL_LIST) $(PAIR_RTL) tools/synth_pair.tcl flow/settings.tcl constraints/gcal_pair_func.sdc)
+
+$(PAIR_BUILD)/synth/gcal_pair.v: $(PAIR_BUILD)/synth.stamp
 	rm -rf $(PAIR_BUILD)/synth && mkdir -p $(PAIR_BUILD)/synth
-	gatesyn --run-record $(PAIR_BUILD)/synth/run.json tools/synth_pair.tcl $(PAIR_RTL_LIST) $(PAIR_BUILD)/synth $(THREADS) \
+	gatesyn --run-record $(PAIR_BUILD)/synth/run.json tools/synth_pair.tcl $(PAIR_RTL_LIST) $(PAIR_BUILD)/synth $(PAIR_SYNTH_THREADS) \
 		> $(PAIR_BUILD)/synth.log 2>&1 || { tail -20 $(PAIR_BUILD)/synth.log; exit 1; }
-	grep -E 'FLOW-04[0-6]' $(PAIR_BUILD)/synth.log || true
+	$(call synth_summary,$(PAIR_BUILD)/synth.log)
 
 pair-synth: $(PAIR_BUILD)/synth/gcal_pair.v
 

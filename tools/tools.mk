@@ -2,11 +2,22 @@
 
 THREADS ?= 8
 
+# layout threads
+# Every layout stage of both levels, and the pair's synthesis, runs at a fixed count whatever THREADS is,
+# because the placer and the router give a slightly different database at another count. A rebuild then
+# repeats the database. The macro's synthesis takes its count from flow/settings.tcl.
+override LAYOUT_THREADS := 8
+override PAIR_SYNTH_THREADS := 8
+
 # synthesis
 SYNTHESIZE = gatesyn --run-record $(BUILD)/synth/run.json tools/synth.tcl
 
+# show the synthesis summary
+# Its lines FLOW-040 to FLOW-046 give the cell count, the area, the clock estimate and the latest path.
+synth_summary = grep -E 'FLOW-04[0-6]' $(1) || true
+
 # layout
-LAYOUT = laypnr -threads $(THREADS) -exit
+LAYOUT = laypnr -threads $(LAYOUT_THREADS) -exit
 
 # early sign-off
 EARLY = signoff run -j $(THREADS) signoff/$(TOP).toml --early
