@@ -9,8 +9,6 @@ set corners(ff) FF
 set corners(views) {ss tt ff}
 
 # clock tree
-set cts(stream_track_origin) 0.016
-set cts(stream_track_pitch) 0.064
 set cts(wire_layer) M5
 set cts(root_buffer) BUFx12_ASAP7_75t_L
 set cts(buffers) {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}

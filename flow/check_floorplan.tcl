@@ -161,6 +161,52 @@ result $layer_ok "stream pins on $floorplan(stream_layer), south pins on $floorp
 result [expr {abs($centre - $middle) < 0.1 * ($row_bottom - [$core yMin])}] \
     [format "stream pins centred at %.2f um, the logic band's middle is %.2f um" [um $centre] [um $middle]]
 
+# pins clear of the straps
+# A pin must keep one track pitch and the wide-metal spacing from every strap that runs along it on its own
+# layer, or the grid cuts the strap short at the edge and the router may not leave the pin. Stream pins are
+# checked against the M6 straps and south pins against M5.
+set straps {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} continue
+            dict lappend straps [[$box getTechLayer] getName] $box
+        }
+    }
+}
+set covered {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [$box getTechLayer]
+            set across [expr {[$box xMin] == [$die xMin] || [$box xMax] == [$die xMax]}]
+            if {![dict exists $straps [$layer getName]]} continue
+            foreach strap [dict get $straps [$layer getName]] {
+                set spacing [expr {[$layer getSpacing [expr {min([$strap dx], [$strap dy])}]] + [$layer getPitch]}]
+                if {$across && [$strap dx] > [$strap dy]} {
+                    set near [expr {[$box yMax] + $spacing > [$strap yMin] && [$box yMin] - $spacing < [$strap yMax]}]
+                } elseif {!$across && [$strap dy] > [$strap dx]} {
+                    set near [expr {[$box xMax] + $spacing > [$strap xMin] && [$box xMin] - $spacing < [$strap xMax]}]
+                } else {
+                    set near 0
+                }
+                if {$near} { lappend covered [$bterm getName]; break }
+            }
+        }
+    }
+}
+result [expr {[llength $covered] == 0}] "[llength $covered] pins within a track and the wide-metal spacing of a strap on their layer [lrange $covered 0 5]"
+
+# M6 straps reach both abutting edges
+set m6_straps [expr {[dict exists $straps M6] ? [dict get $straps M6] : {}}]
+set short [lmap strap $m6_straps {
+    expr {[$strap xMin] == [$die xMin] && [$strap xMax] == [$die xMax] ? [continue] : [format %.3f [um [$strap yMin]]]}
+}]
+result [expr {[llength $m6_straps] > 0 && [llength $short] == 0}] \
+    "[expr {[llength $m6_straps] - [llength $short]}] of [llength $m6_straps] M6 straps reach the west and east edges [lrange $short 0 5]"
+
 # routing layers
 set top_level [[$tech findLayer $floorplan(max_layer)] getRoutingLevel]
 set low_level [[$tech findLayer $floorplan(min_layer)] getRoutingLevel]

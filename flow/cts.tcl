@@ -11,78 +11,41 @@ set_routing_layers -signal $floorplan(min_layer)-$floorplan(max_layer) -clock $f
 set_dont_use $cts(dont_use)
 file delete $build/reports/cts.rpt
 
-# move stream pins out of the supply straps
-# A stream pin whose track lies within a spacing of an M6 strap cannot be reached, because the strap covers
-# its track along the whole width. Such a pin and its twin on the other edge move together to the nearest
-# free track of the stream pitch, and the edge keep-outs on M6 open around the new track. Nothing moves
-# when the floorplan's tracks agree with the grid.
+# stop on a stream pin inside a strap's clearance
+# The floorplan keeps every stream pin a track and the wide-metal spacing clear of the M6 straps. A closer pin
+# may not be reached, and moving it here would shift the abutment contract after placement, so the stage
+# stops instead.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
-set die [$block getDieArea]
 set stream_layer [$tech findLayer $floorplan(stream_layer)]
-set clear [expr {[$stream_layer getSpacing] + [$stream_layer getWidth] / 2}]
-set pitch [expr {round($cts(stream_track_pitch) * $dbu) * $floorplan(stream_pin_tracks)}]
-set first_track [expr {round($cts(stream_track_origin) * $dbu)}]
 set straps {}
 foreach net [$block getNets] {
     if {![$net isSpecial]} continue
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
-            if {[$box getTechLayer] eq $stream_layer} { lappend straps [$box yMin] [$box yMax] }
+            if {[$box isVia] || [$box getTechLayer] ne $stream_layer} continue
+            set spacing [expr {[$stream_layer getSpacing [$box dy]] + [$stream_layer getPitch]}]
+            lappend straps [expr {[$box yMin] - $spacing}] [expr {[$box yMax] + $spacing}]
         }
     }
 }
-proc blocked {y} {
-    foreach {low high} $::straps {
-        if {$y > $low - $::clear && $y < $high + $::clear} { return 1 }
-    }
-    return 0
-}
-set taken {}
-set inputs {}
+set covered {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] ne "SIGNAL"} continue
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
             if {[$box getTechLayer] ne $stream_layer} continue
-            set y [expr {([$box yMin] + [$box yMax]) / 2}]
-            dict set taken $y 1
-            if {[$box xMin] == [$die xMin]} { lappend inputs [list [$bterm getName] $y] }
+            foreach {low high} $straps {
+                if {[$box yMax] > $low && [$box yMin] < $high} { lappend covered [$bterm getName]; break }
+            }
         }
     }
 }
-set moved 0
-foreach entry $inputs {
-    lassign $entry input y
-    if {![blocked $y]} continue
-    set new ""
-    for {set step 1} {$step < 200 && $new eq ""} {incr step} {
-        foreach candidate [list [expr {$y - $step * $pitch}] [expr {$y + $step * $pitch}]] {
-            if {($candidate - $first_track) % $pitch} continue
-            if {![blocked $candidate] && ![dict exists $taken $candidate]} { set new $candidate; break }
-        }
-    }
-    if {$new eq ""} { error "cts: no free $floorplan(stream_layer) track for $input" }
-    dict set taken $new 1
-    set output [string map {_in_ _out_} $input]
-    place_pin -pin_name $input -layer $floorplan(stream_layer) -location [list 0 [expr {$new / double($dbu)}]] -force_to_die_boundary
-    place_pin -pin_name $output -layer $floorplan(stream_layer) -location [list [expr {[$die xMax] / double($dbu)}] [expr {$new / double($dbu)}]] -force_to_die_boundary
-    set opening [expr {[$stream_layer getSpacing] + round($floorplan(edge_keepout) * $dbu) + [$stream_layer getWidth]}]
-    foreach obstruction [$block getObstructions] {
-        set box [$obstruction getBBox]
-        if {[$box getTechLayer] ne $stream_layer} continue
-        if {[$box yMin] >= $new + $opening || [$box yMax] <= $new - $opening} continue
-        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-        odb::dbObstruction_destroy $obstruction
-        if {$y0 < $new - $opening} { odb::dbObstruction_create $block $stream_layer $x0 $y0 $x1 [expr {$new - $opening}] }
-        if {$y1 > $new + $opening} { odb::dbObstruction_create $block $stream_layer $x0 [expr {$new + $opening}] $x1 $y1 }
-    }
-    puts [format "cts: %s and %s moved from %.3f to %.3f um, clear of the straps" $input $output \
-        [expr {$y / double($dbu)}] [expr {$new / double($dbu)}]]
-    incr moved
+if {[llength $covered]} {
+    error "cts: [llength $covered] stream pins lie within a track and the wide-metal spacing of an M6 strap: [lrange $covered 0 7]"
 }
-puts "cts: $moved stream pin pairs moved"
+puts "cts: every stream pin lies clear of the M6 straps"
 
 # Estimate clock wires on M5, where the tree is routed, because the platform's clock value is nearly three
 # times its resistance and would stretch the tree.

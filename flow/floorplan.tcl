@@ -111,11 +111,14 @@ foreach inst [$block getInsts] {
 }
 
 # free tracks for pins
-# A pin keeps one spacing plus half its width clear of the power straps that the grid will lay on its layer.
-proc free_tracks {layer_name first pitch low high straps} {
+# The grid stage cuts a strap short at the die edge wherever the track next to a pin lies within the spacing
+# that a wide strap needs, which is over twice the least spacing on M5 and M6. A pin's centre therefore keeps
+# one track pitch, half its width and that spacing clear of every strap on its layer.
+proc free_tracks {layer_name first pitch low high straps strap_width} {
     set layer [[ord::get_db_tech] findLayer $layer_name]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set clear [expr {([$layer getSpacing] + [$layer getWidth] / 2.0) / $dbu}]
+    set spacing [$layer getSpacing [expr {round($strap_width * $dbu)}]]
+    set clear [expr {$pitch + ($spacing + [$layer getWidth] / 2.0) / $dbu}]
     set tracks {}
     for {set at [expr {$first + ceil(($low - $first) / $pitch) * $pitch}]} {$at <= $high} {set at [expr {$at + $pitch}]} {
         set free 1
@@ -127,14 +130,23 @@ proc free_tracks {layer_name first pitch low high straps} {
     return $tracks
 }
 
+# model the straps of the power grid
+# The grid's offset places the centre line of each pair's first strap, as the grid stage draws it, so a pair
+# covers one strap width and a half below and above that line, with the spacing between.
+proc strap_bands {low high layer} {
+    set width $::pdn(${layer}_width)
+    set span [expr {2 * $width + $::pdn(${layer}_spacing)}]
+    set bands {}
+    for {set at [expr {$low + $::pdn(${layer}_offset) - $width / 2}]} {$at < $high} {set at [expr {$at + $::pdn(${layer}_pitch)}]} {
+        lappend bands $at [expr {$at + $span}]
+    }
+    return $bands
+}
+
 # place the stream pins
 # Inputs enter on the west and outputs leave on the east at the same height, bit for bit, on M6 across the
 # middle of the logic band, every second track, clear of the M6 straps.
-set m6_straps {}
-set strap_span [expr {2 * $pdn(m6_width) + $pdn(m6_spacing)}]
-for {set at [expr {$core_y0 + $pdn(m6_offset)}]} {$at < $core_y1} {set at [expr {$at + $pdn(m6_pitch)}]} {
-    lappend m6_straps $at [expr {$at + $strap_span}]
-}
+set m6_straps [strap_bands $core_y0 $core_y1 m6]
 set stream_inputs {}
 foreach bus {vis_in_valid vis_in_chan vis_in_word vis_in_data res_in_valid res_in_chan res_in_ant res_in_data} {
     set bits [lsort -dictionary [lmap bterm [$block getBTerms] {
@@ -142,7 +154,7 @@ foreach bus {vis_in_valid vis_in_chan vis_in_word vis_in_data res_in_valid res_i
     }]]
     lappend stream_inputs {*}$bits
 }
-set tracks [free_tracks M6 0.016 0.064 [expr {$band_y0 + 2}] [expr {$band_y1 - 2}] $m6_straps]
+set tracks [free_tracks M6 0.016 0.064 [expr {$band_y0 + 2}] [expr {$band_y1 - 2}] $m6_straps $pdn(m6_width)]
 set tracks [lmap track $tracks { expr {round(($track - 0.016) / 0.064) % $floorplan(stream_pin_tracks) == 0 ? $track : [continue]} }]
 set middle [lsearch -sorted -real -bisect $tracks $band_middle]
 set first [expr {$middle - [llength $stream_inputs] / 2}]
@@ -158,11 +170,7 @@ foreach input $stream_inputs y [lrange $tracks $first [expr {$first + [llength $
 # place the south pins
 # Scan inputs, the APB inputs, clocks, resets and straps, the APB outputs and the scan outputs run from west
 # to east on M5, centred on the middle of the edge, clear of the M5 straps.
-set m5_straps {}
-set strap_span [expr {2 * $pdn(m5_width) + $pdn(m5_spacing)}]
-for {set at [expr {$core_x0 + $pdn(m5_offset)}]} {$at < $core_x1} {set at [expr {$at + $pdn(m5_pitch)}]} {
-    lappend m5_straps $at [expr {$at + $strap_span}]
-}
+set m5_straps [strap_bands $core_x0 $core_x1 m5]
 set south_pins {}
 foreach pattern {scan_in scan_en test_mode apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata \
                  core_rst_n core_clk apb_clk apb_rst_n copy_id apb_prdata apb_pready apb_pslverr irq scan_out} {
@@ -170,7 +178,7 @@ foreach pattern {scan_in scan_en test_mode apb_psel apb_penable apb_pwrite apb_p
         expr {[regexp "^${pattern}(\\\[\\d+\\\])?$" [$bterm getName]] ? [$bterm getName] : [continue]}
     }]]
 }
-set tracks [free_tracks M5 0.012 0.048 [expr {$core_x0 + 2}] [expr {$core_x1 - 2}] $m5_straps]
+set tracks [free_tracks M5 0.012 0.048 [expr {$core_x0 + 2}] [expr {$core_x1 - 2}] $m5_straps $pdn(m5_width)]
 set tracks [lmap track $tracks { expr {round(($track - 0.012) / 0.048) % $floorplan(south_pin_tracks) == 0 ? $track : [continue]} }]
 set middle [lsearch -sorted -real -bisect $tracks [expr {$width / 2}]]
 set first [expr {$middle - [llength $south_pins] / 2}]
