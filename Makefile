@@ -35,7 +35,7 @@ $(BUILD)/synth.stamp: FORCE
 $(BUILD)/synth/$(TOP).v: $(BUILD)/synth.stamp
 	rm -rf $(BUILD)/synth && mkdir -p $(BUILD)/synth
 	$(SYNTHESIZE) $(RTL_LIST) $(BUILD)/synth > $(BUILD)/synth.log 2>&1 || { tail -20 $(BUILD)/synth.log; exit 1; }
-	grep -E 'FLOW-04[0-6]' $(BUILD)/synth.log || true
+	$(call synth_summary,$(BUILD)/synth.log)
 
 synth: $(BUILD)/synth/$(TOP).v
 
@@ -137,17 +137,30 @@ check-function:
 	$(SIGNOFF_RUN) signoff/gcal_pair.toml --only lock,design,bench --out build/signoff/gcal_pair.function
 
 check: check-model check-function place check-floorplan equivalence early finish check-route equivalence-final \
-	clock-report gds views pair-early pair-layout reset-x scan-shift
+	clock-report gds views pair-early pair-layout pair-check-seam reset-x scan-shift
 	@echo "check: every step passed"
 
 # full sign-off of both levels and the project's own checks
-# It rebuilds what changed, runs the sign-off command on each level and then the own checks that it does not
-# make. Each sign-off run ends in its verdict line; the own checks print PASS or FAIL.
+# It rebuilds what changed, runs the sign-off command on each level and then every own check that the command
+# does not make, each to its end even when an earlier one failed, and lists their outcomes. It fails unless
+# the macro's verdict is SIGNOFF PASS, the pair's is PASS or OPEN, and every own check passed.
+SIGNOFF_CHECKS := check-route check-floorplan check-liberty clock-report equivalence-final reset-x scan-shift \
+	pair-flat-timing pair-check-seam
+SIGNOFF_SUMMARY := build/signoff/summary.txt
+
 .PHONY: signoff
-signoff: finish gds views clock-report check-route equivalence-final pair-layout pair-flat-timing
-	-$(SIGNOFF_RUN) signoff/gcal.toml --out build/signoff/gcal
-	-$(SIGNOFF_RUN) signoff/gcal_pair.toml --out build/signoff/gcal_pair
-	-$(MAKE) --no-print-directory check-floorplan
-	-$(MAKE) --no-print-directory check-liberty
-	-$(MAKE) --no-print-directory reset-x
-	-$(MAKE) --no-print-directory scan-shift
+signoff: finish gds views pair-layout
+	@mkdir -p build/signoff && rm -f $(SIGNOFF_SUMMARY)
+	-$(SIGNOFF_RUN) signoff/gcal.toml --out build/signoff/gcal $(SIGNOFF_FLAGS) | tee build/signoff/gcal.log
+	-$(SIGNOFF_RUN) signoff/gcal_pair.toml --out build/signoff/gcal_pair $(SIGNOFF_FLAGS) | tee build/signoff/gcal_pair.log
+	@echo "gcal: $$(tail -1 build/signoff/gcal.log)" >> $(SIGNOFF_SUMMARY)
+	@echo "gcal_pair: $$(tail -1 build/signoff/gcal_pair.log)" >> $(SIGNOFF_SUMMARY)
+	@for check in $(SIGNOFF_CHECKS); do \
+		echo "signoff: own check $$check"; \
+		if $(MAKE) --no-print-directory $$check; then echo "$$check: PASS" >> $(SIGNOFF_SUMMARY); \
+		else echo "$$check: FAIL" >> $(SIGNOFF_SUMMARY); fi; \
+	done
+	@echo "signoff: summary"; cat $(SIGNOFF_SUMMARY)
+	@grep -q '^gcal: SIGNOFF PASS' $(SIGNOFF_SUMMARY) && grep -qE '^gcal_pair: SIGNOFF (PASS|OPEN)' $(SIGNOFF_SUMMARY) \
+		&& ! grep -q ': FAIL$$' $(SIGNOFF_SUMMARY) || { echo "signoff: FAIL"; exit 1; }
+	@echo "signoff: every sign-off verdict and own check as required"

@@ -2,12 +2,22 @@
 
 PAIR_OUT := build/gcal_pair
 PAIR_VIEWS ?= build/gcal/views
-# The copy's views are not prerequisites here, because the macro's own flow has rules for them: naming them
-# would rebuild the macro. Run the pair again by hand once the views change.
+PAIR_VIEW_FILES := $(addprefix $(PAIR_VIEWS)/,gcal.lef gcal.gds gcal.v gcal_ss.lib gcal_tt.lib gcal_ff.lib)
 PAIR_COMMON := flow/pair/common.tcl flow/port_buffers.tcl flow/pair/settings.tcl constraints/gcal_pair_func.sdc
 PYTHON_EXE ?= python3
 
-.PHONY: pair-floorplan pair-pdn pair-place pair-cts pair-route pair-finish pair-gds pair-layout pair-flat-timing
+.PHONY: pair-floorplan pair-pdn pair-place pair-cts pair-route pair-finish pair-gds pair-layout pair-flat-timing \
+	pair-check-seam
+
+# stage stamps
+# As for the macro, each pair stage runs again only when the content of its inputs changes. The copy's views
+# count as inputs of the floorplan, so the pair follows every new macro database. A missing input fails.
+define pair_stamp
+@mkdir -p $(@D)
+@sha256sum $(1) > $@.list
+@sha256sum < $@.list > $@.new && rm $@.list
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: pair $(@F) changed"; fi
+endef
 
 # run one stage, then show its summary lines
 # A failed stage loses its database, so that the next make runs it again.
@@ -17,29 +27,53 @@ GCAL_VIEWS=$(PAIR_VIEWS) /usr/bin/time -f '$(1): %e s wall' $(LAYOUT) flow/pair/
 grep '^$(1):' $(PAIR_OUT)/$(1).log
 endef
 
-$(PAIR_OUT)/floorplan.odb: $(PAIR_OUT)/synth/gcal_pair.v flow/pair/floorplan.tcl $(PAIR_COMMON)
+$(PAIR_OUT)/views.stamp: FORCE $(PAIR_VIEWS)/gcal.lef $(PAIR_VIEWS)/gcal.gds
+	$(call pair_stamp,$(PAIR_VIEW_FILES))
+
+$(PAIR_OUT)/floorplan.stamp: FORCE $(PAIR_OUT)/synth/gcal_pair.v $(PAIR_OUT)/views.stamp
+	$(call pair_stamp,$(PAIR_OUT)/synth/gcal_pair.v $(PAIR_OUT)/views.stamp flow/pair/floorplan.tcl $(PAIR_COMMON))
+
+$(PAIR_OUT)/floorplan.odb: $(PAIR_OUT)/floorplan.stamp
 	$(call pair_stage,floorplan)
 
-$(PAIR_OUT)/pdn.odb: $(PAIR_OUT)/floorplan.odb flow/pair/pdn.tcl $(PAIR_COMMON)
+$(PAIR_OUT)/pdn.stamp: FORCE $(PAIR_OUT)/floorplan.odb
+	$(call pair_stamp,$(PAIR_OUT)/floorplan.odb flow/pair/pdn.tcl $(PAIR_COMMON))
+
+$(PAIR_OUT)/pdn.odb: $(PAIR_OUT)/pdn.stamp
 	$(call pair_stage,pdn)
 
-$(PAIR_OUT)/place.odb: $(PAIR_OUT)/pdn.odb flow/pair/place.tcl $(PAIR_COMMON)
+$(PAIR_OUT)/place.stamp: FORCE $(PAIR_OUT)/pdn.odb
+	$(call pair_stamp,$(PAIR_OUT)/pdn.odb flow/pair/place.tcl $(PAIR_COMMON))
+
+$(PAIR_OUT)/place.odb: $(PAIR_OUT)/place.stamp
 	$(call pair_stage,place)
 
-$(PAIR_OUT)/cts.odb: $(PAIR_OUT)/place.odb flow/pair/cts.tcl tools/pair_hooks.tcl $(PAIR_COMMON)
+$(PAIR_OUT)/cts.stamp: FORCE $(PAIR_OUT)/place.odb
+	$(call pair_stamp,$(PAIR_OUT)/place.odb flow/pair/cts.tcl tools/pair_hooks.tcl $(PAIR_COMMON))
+
+$(PAIR_OUT)/cts.odb: $(PAIR_OUT)/cts.stamp
 	$(call pair_stage,cts)
 
-$(PAIR_OUT)/route.odb: $(PAIR_OUT)/cts.odb flow/pair/route.tcl tools/pair_hooks.tcl $(PAIR_COMMON)
+$(PAIR_OUT)/route.stamp: FORCE $(PAIR_OUT)/cts.odb
+	$(call pair_stamp,$(PAIR_OUT)/cts.odb flow/pair/route.tcl tools/pair_hooks.tcl $(PAIR_COMMON))
+
+$(PAIR_OUT)/route.odb: $(PAIR_OUT)/route.stamp
 	$(call pair_stage,route)
 
 # fill, checks, final database and DEF, netlist, parasitics of each corner
-$(PAIR_OUT)/final.odb: $(PAIR_OUT)/route.odb flow/pair/finish.tcl tools/pair_hooks.tcl $(PAIR_COMMON)
+$(PAIR_OUT)/finish.stamp: FORCE $(PAIR_OUT)/route.odb
+	$(call pair_stamp,$(PAIR_OUT)/route.odb flow/pair/finish.tcl tools/pair_hooks.tcl $(PAIR_COMMON))
+
+$(PAIR_OUT)/final.odb: $(PAIR_OUT)/finish.stamp
 	$(call pair_stage,finish)
 
 # GDS merge with both copies' stream
-$(PAIR_OUT)/gcal_pair.gds: $(PAIR_OUT)/final.odb flow/pair/gds.py
+$(PAIR_OUT)/gds.stamp: FORCE $(PAIR_OUT)/final.odb
+	$(call pair_stamp,$(PAIR_OUT)/final.odb $(PAIR_OUT)/views.stamp flow/pair/gds.py)
+
+$(PAIR_OUT)/gcal_pair.gds: $(PAIR_OUT)/gds.stamp
 	$(PYTHON_EXE) flow/pair/gds.py $(PAIR_OUT)/final.def $(PAIR_VIEWS) $@ > $(PAIR_OUT)/gds.log 2>&1 \
-		|| { tail -20 $(PAIR_OUT)/gds.log; exit 1; }
+		|| { tail -20 $(PAIR_OUT)/gds.log; rm -f $@; exit 1; }
 	grep '^gds:' $(PAIR_OUT)/gds.log
 
 pair-floorplan: $(PAIR_OUT)/floorplan.odb
@@ -58,3 +92,9 @@ pair-flat-timing: $(PAIR_OUT)/final.odb flow/pair/flat_timing.tcl
 			|| { tail -20 $(PAIR_OUT)/flat_timing_$$corner.log; exit 1; }; \
 		grep '^flat:' $(PAIR_OUT)/flat_timing_$$corner.log; \
 	done
+
+# supply straps and stream pins of the two copies meet at the seam
+pair-check-seam: $(PAIR_OUT)/final.odb flow/pair/check_seam.tcl
+	$(LAYOUT) flow/pair/check_seam.tcl > $(PAIR_OUT)/check_seam.log 2>&1; status=$$?; \
+		grep '^seam:' $(PAIR_OUT)/check_seam.log; \
+		if [ $$status -ne 0 ] || ! grep -q '^seam: all checks passed' $(PAIR_OUT)/check_seam.log; then exit 1; fi
