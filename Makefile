@@ -149,7 +149,7 @@ SIGNOFF_CHECKS := check-route check-floorplan check-liberty clock-report equival
 SIGNOFF_SUMMARY := build/signoff/summary.txt
 
 .PHONY: signoff
-signoff: finish gds views pair-layout
+signoff: finish gds views handoff pair-layout
 	@mkdir -p build/signoff && rm -f $(SIGNOFF_SUMMARY)
 	-$(SIGNOFF_RUN) signoff/gcal.toml --out build/signoff/gcal $(SIGNOFF_FLAGS) | tee build/signoff/gcal.log
 	-$(SIGNOFF_RUN) signoff/gcal_pair.toml --out build/signoff/gcal_pair $(SIGNOFF_FLAGS) | tee build/signoff/gcal_pair.log

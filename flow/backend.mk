@@ -115,3 +115,29 @@ $(BUILD)/final.png: $(BUILD)/final.odb flow/route_image.tcl
 		> $(BUILD)/final_image.log 2>&1 || { tail -20 $(BUILD)/final_image.log; exit 1; }
 
 route-image: $(BUILD)/final.png
+
+# hand-off views
+# One folder with what a chip team takes: the GDS, the abstract, Liberty and parasitics of each corner, the
+# routed netlist and the constraints of both modes, with a manifest of sizes, SHA-256 sums and the commit.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_MODES := func shift
+
+.PHONY: handoff
+handoff: $(BUILD)/views/gcal.lef $(BUILD)/views/gcal.gds flow/handoff_sdc.tcl
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $(BUILD)/views/gcal.gds $(BUILD)/views/gcal.lef $(BUILD)/views/gcal.v $(HANDOFF)/
+	for corner in $(VIEW_CORNERS); do \
+		cp $(BUILD)/views/gcal_$$corner.lib $(HANDOFF)/ && cp $(BUILD)/final_$$corner.spef $(HANDOFF)/gcal_$$corner.spef || exit 1; \
+	done
+	for mode in $(HANDOFF_MODES); do \
+		GCAL_BUILD=$(BUILD) GCAL_MODE=$$mode GCAL_SDC_OUT=$(HANDOFF)/gcal_$$mode.sdc $(LAYOUT) flow/handoff_sdc.tcl \
+			> $(BUILD)/handoff_$$mode.log 2>&1 || { tail -20 $(BUILD)/handoff_$$mode.log; exit 1; }; \
+		grep '^handoff:' $(BUILD)/handoff_$$mode.log; \
+	done
+	@commit=$$(git rev-parse HEAD); \
+		if [ -n "$$(git status --porcelain --untracked-files=no)" ]; then commit="$$commit with uncommitted changes"; fi; \
+		{ echo "# gcal hand-off views, written by make handoff"; echo "# commit $$commit"; \
+		echo "# file, bytes, SHA-256"; \
+		cd $(HANDOFF) && for file in $$(ls | grep -v '^MANIFEST$$'); do \
+			echo "$$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1)"; done; } > $(HANDOFF)/MANIFEST
+	cat $(HANDOFF)/MANIFEST
