@@ -7,7 +7,7 @@ PAIR_COMMON := flow/pair/common.tcl flow/port_buffers.tcl flow/pair/settings.tcl
 PYTHON_EXE ?= python3
 
 .PHONY: pair-floorplan pair-pdn pair-place pair-cts pair-route pair-finish pair-gds pair-layout pair-flat-timing \
-	pair-check-seam
+	pair-check-seam pair-image
 
 # stage stamps
 # As for the macro, each pair stage runs again only when the content of its inputs changes. The copy's views
@@ -98,3 +98,12 @@ pair-check-seam: $(PAIR_OUT)/final.odb flow/pair/check_seam.tcl
 	$(LAYOUT) flow/pair/check_seam.tcl > $(PAIR_OUT)/check_seam.log 2>&1; status=$$?; \
 		grep '^seam:' $(PAIR_OUT)/check_seam.log; \
 		if [ $$status -ne 0 ] || ! grep -q '^seam: all checks passed' $(PAIR_OUT)/check_seam.log; then exit 1; fi
+
+# pictures of the routed pair and of its seam
+$(PAIR_OUT)/pair.png: $(PAIR_OUT)/final.odb flow/pair/image.tcl
+	QT_QPA_PLATFORM=offscreen GCAL_VIEWS=$(PAIR_VIEWS) GCAL_IMAGE=$@ GCAL_SEAM_IMAGE=$(PAIR_OUT)/seam.png \
+		openroad -exit -no_init -threads $(LAYOUT_THREADS) flow/pair/image.tcl > $(PAIR_OUT)/image.log 2>&1 \
+		|| { tail -20 $(PAIR_OUT)/image.log; exit 1; }
+	grep '^image:' $(PAIR_OUT)/image.log
+
+pair-image: $(PAIR_OUT)/pair.png
