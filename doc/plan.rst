@@ -834,7 +834,8 @@ The tables of this section were measured on the RTL at ``LANES = 4`` in the
 ``workload`` and ``limits`` runs of the testbench. The iteration figure of
 1,052 cycles is the testbench's own measurement. The other figures were read
 from the sequencer's signals in the same runs and are not checked by the
-testbench.
+testbench. The 1,048 cycles of an iteration in which X runs alone, after Y has
+stopped, were read the same way in run ``probe91``.
 
 .. list-table:: Iteration timing
    :header-rows: 1
@@ -845,7 +846,7 @@ testbench.
    * - Iteration 1
      - 1,024
    * - Every later iteration
-     - 1,052
+     - 1,052 with both polarizations, 1,048 with X alone
    * - Wait of group 15 in round 0 of iterations 2 and up
      - 28
    * - Last read of an iteration to the first read of the next

@@ -6,7 +6,7 @@ module gcal_pair_tb;
 
   localparam int CHANNEL_WORDS = 2080;
   localparam int RESULT_WORDS = 65;
-  localparam int MAX_CASES = 8;
+  localparam int MAX_CASES = 12;
   localparam int MAX_ENTRIES = 32;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -133,6 +133,10 @@ module gcal_pair_tb;
   logic [95:0] case_res [MAX_CASES * RESULT_WORDS];
   logic [127:0] load_vis [CHANNEL_WORDS];
   logic [95:0] load_res [RESULT_WORDS];
+  logic [31:0] load_cfg [6];
+  int case_limit [MAX_CASES];
+  int case_ratio [MAX_CASES];
+  logic [95:0] reference_res [RESULT_WORDS];
 
   // expected channels, each solved by copy (chan mod 2)
   int entry_count = 0;
@@ -163,28 +167,293 @@ module gcal_pair_tb;
     $display("PROGRESS %0.3f ns core cycle %0d: %s", $realtime, core_cycle, message);
   endfunction
 
-  function automatic int load_case(string name);
-    string base;
-    for (int index = 0; index < case_count; index++)
-      if (case_names[index] == name) return index;
-    for (int word = 0; word < CHANNEL_WORDS; word++) load_vis[word] = {4{32'hA5C3_F00D}};
-    for (int word = 0; word < RESULT_WORDS; word++) load_res[word] = '1;
-    base = {cases_dir, "/", name};
-    $readmemh({base, ".vis.hex"}, load_vis);
-    $readmemh({base, ".res.hex"}, load_res);
-    if (load_vis[CHANNEL_WORDS - 1] === {4{32'hA5C3_F00D}} || $isunknown(load_vis[CHANNEL_WORDS - 1]))
-      fail($sformatf("case %s: %s.vis.hex missing or short", name, base));
-    if (load_res[RESULT_WORDS - 1] === '1 || $isunknown(load_res[RESULT_WORDS - 1]))
-      fail($sformatf("case %s: %s.res.hex missing or short", name, base));
-    for (int word = 0; word < CHANNEL_WORDS; word++) case_vis[case_count * CHANNEL_WORDS + word] = load_vis[word];
-    for (int word = 0; word < RESULT_WORDS; word++) case_res[case_count * RESULT_WORDS + word] = load_res[word];
+  // take the next free case slot
+  function automatic int new_case(string name);
+    if (case_count == MAX_CASES) begin
+      fail("too many cases");
+      return 0;
+    end
     case_names[case_count] = name;
+    case_limit[case_count] = 1;
+    case_ratio[case_count] = 256;
     case_count++;
     return case_count - 1;
   endfunction
 
+  function automatic int load_case(string name);
+    string base;
+    int index;
+    for (int known = 0; known < case_count; known++)
+      if (case_names[known] == name) return known;
+    for (int word = 0; word < CHANNEL_WORDS; word++) load_vis[word] = {4{32'hA5C3_F00D}};
+    for (int word = 0; word < RESULT_WORDS; word++) load_res[word] = '1;
+    for (int line = 0; line < 6; line++) load_cfg[line] = '1;
+    base = {cases_dir, "/", name};
+    $readmemh({base, ".vis.hex"}, load_vis);
+    $readmemh({base, ".res.hex"}, load_res);
+    $readmemh({base, ".cfg.hex"}, load_cfg);
+    if (load_vis[CHANNEL_WORDS - 1] === {4{32'hA5C3_F00D}} || $isunknown(load_vis[CHANNEL_WORDS - 1]))
+      fail($sformatf("case %s: %s.vis.hex missing or short", name, base));
+    if (load_res[RESULT_WORDS - 1] === '1 || $isunknown(load_res[RESULT_WORDS - 1]))
+      fail($sformatf("case %s: %s.res.hex missing or short", name, base));
+    if (load_cfg[5] === '1 || $isunknown(load_cfg[5]))
+      fail($sformatf("case %s: %s.cfg.hex missing or short", name, base));
+    index = new_case(name);
+    for (int word = 0; word < CHANNEL_WORDS; word++) case_vis[index * CHANNEL_WORDS + word] = load_vis[word];
+    for (int word = 0; word < RESULT_WORDS; word++) case_res[index * RESULT_WORDS + word] = load_res[word];
+    case_limit[index] = int'(load_cfg[0]);
+    case_ratio[index] = int'(load_cfg[1]);
+    return index;
+  endfunction
+
   function automatic logic [127:0] random_word();
     return {$urandom, $urandom, $urandom, $urandom};
+  endfunction
+
+  // read one part of an element from a stored word
+  function automatic longint element_part(logic [127:0] word, int element, bit imaginary);
+    logic [127:0] shifted;
+    shifted = word >> (32 * element + 16 * int'(imaginary));
+    return longint'($signed(shifted[15:0]));
+  endfunction
+
+  function automatic void put_element(int word_index, int element, longint re, longint im);
+    logic [127:0] word;
+    logic [127:0] value;
+    word = case_vis[word_index];
+    value = 128'({16'(im), 16'(re)}) << (32 * element);
+    word = (word & ~(128'hFFFF_FFFF << (32 * element))) | value;
+    case_vis[word_index] = word;
+  endfunction
+
+  function automatic void put_model(int index, int pol, int q, longint re, longint im);
+    put_element(index * CHANNEL_WORDS + 2 * (q / 4) + pol, q % 4, re, im);
+  endfunction
+
+  function automatic void put_vis(int index, int pol, int p, int q, longint re, longint im);
+    put_element(index * CHANNEL_WORDS + 32 + 1024 * pol + 16 * p + q / 4, q % 4, re, im);
+  endfunction
+
+  function automatic longint random_part(int magnitude);
+    return longint'($urandom_range(2 * magnitude)) - longint'(magnitude);
+  endfunction
+
+  // round half to even after a right shift
+  function automatic logic signed [127:0] round_even(logic signed [127:0] value, int shift);
+    logic signed [127:0] quotient;
+    logic signed [127:0] remainder;
+    logic signed [127:0] half;
+    quotient = value >>> shift;
+    remainder = value - (quotient <<< shift);
+    half = 128'sd1 <<< (shift - 1);
+    if (remainder > half || (remainder == half && quotient[0])) quotient = quotient + 128'sd1;
+    return quotient;
+  endfunction
+
+  // form one part of g' through the correctly rounded reciprocal, 0 for a zero denominator
+  function automatic logic [23:0] new_gain_part(longint numerator, longint denominator);
+    int length;
+    logic [127:0] dividend;
+    logic [127:0] reciprocal;
+    logic [127:0] remainder;
+    logic signed [127:0] product;
+    logic signed [127:0] rounded;
+    if (denominator == 0) return 24'd0;
+    length = 0;
+    while ((denominator >> length) != 0) length++;
+    dividend = 128'd1 << (length + 23);
+    reciprocal = dividend / 128'(denominator);
+    remainder = dividend - reciprocal * 128'(denominator);
+    if (2 * remainder > 128'(denominator) || (2 * remainder == 128'(denominator) && reciprocal[0]))
+      reciprocal = reciprocal + 128'd1;
+    product = 128'(numerator) * $signed(reciprocal);
+    rounded = round_even(product, length + 9);
+    if (rounded > 128'sd8388607) return 24'h7F_FFFF;
+    if (rounded < -128'sd8388608) return 24'h80_0000;
+    return rounded[23:0];
+  endfunction
+
+  // Results of a solve at LIMIT 1 from the solve of the design specification, into reference_res. In
+  // iteration 1 the weighted vector is the model itself and the gain is g' without averaging. Each loop
+  // spans both polarizations, because the simulator unrolls loops of up to 64 passes and the build then
+  // takes many minutes.
+  function automatic void solve_first(int index, int ratio);
+    longint model_re [128];
+    longint model_im [128];
+    longint energy [2];
+    logic [23:0] gain_re [128];
+    logic [23:0] gain_im [128];
+    logic [127:0] change [2];
+    logic [127:0] norm [2];
+    logic [1:0] passed;
+    logic [127:0] word;
+    longint numerator_re;
+    longint numerator_im;
+    longint denominator;
+    longint vis_re;
+    longint vis_im;
+    longint part_re;
+    longint part_im;
+    int pol;
+    int p;
+    int q;
+
+    // read both models, whose X and Y words alternate
+    energy[0] = 0;
+    energy[1] = 0;
+    for (int element = 0; element < 128; element++) begin
+      pol = element / 64;
+      q = element % 64;
+      word = case_vis[index * CHANNEL_WORDS + 2 * (q / 4) + pol];
+      model_re[element] = element_part(word, q % 4, 1'b0);
+      model_im[element] = element_part(word, q % 4, 1'b1);
+      energy[pol] += model_re[element] * model_re[element] + model_im[element] * model_im[element];
+    end
+
+    // sum the numerator and form the denominator of every row
+    for (int term = 0; term < 8192; term++) begin
+      pol = term / 4096;
+      p = (term / 64) % 64;
+      q = term % 64;
+      if (q == 0) begin
+        numerator_re = 0;
+        numerator_im = 0;
+      end
+      if (q != p) begin
+        word = case_vis[index * CHANNEL_WORDS + 32 + 1024 * pol + 16 * p + q / 4];
+        vis_re = element_part(word, q % 4, 1'b0);
+        vis_im = element_part(word, q % 4, 1'b1);
+        numerator_re += vis_re * model_re[64 * pol + q] - vis_im * model_im[64 * pol + q];
+        numerator_im += vis_re * model_im[64 * pol + q] + vis_im * model_re[64 * pol + q];
+      end
+      if (q == 63) begin
+        denominator = energy[pol] - model_re[64 * pol + p] * model_re[64 * pol + p] -
+                      model_im[64 * pol + p] * model_im[64 * pol + p];
+        gain_re[64 * pol + p] = new_gain_part(numerator_re, denominator);
+        gain_im[64 * pol + p] = new_gain_part(numerator_im, denominator);
+      end
+    end
+
+    // test convergence against the starting gain 1 + 0j
+    for (int side = 0; side < 2; side++) begin
+      change[side] = 0;
+      norm[side] = 0;
+    end
+    for (int entry = 0; entry < 128; entry++) begin
+      pol = entry / 64;
+      part_re = longint'($signed(gain_re[entry]));
+      part_im = longint'($signed(gain_im[entry]));
+      change[pol] += 128'((part_re - 16384) * (part_re - 16384) + part_im * part_im);
+      norm[pol] += 128'(part_re * part_re + part_im * part_im);
+    end
+    for (int side = 0; side < 2; side++)
+      passed[side] = (change[side] << 40) <= 128'(ratio) * 128'(ratio) * norm[side];
+
+    for (int result = 0; result < RESULT_WORDS; result++)
+      if (result < 64) reference_res[result] = {gain_im[64 + result], gain_re[64 + result], gain_im[result], gain_re[result]};
+      else reference_res[result] = {71'd0, passed[1], 8'd1, 7'd0, passed[0], 8'd1};
+  endfunction
+
+  // set the expected words of a generated case at LIMIT 1 and this RATIO
+  function automatic void expect_first(int index, int ratio);
+    solve_first(index, ratio);
+    case_ratio[index] = ratio;
+    for (int word = 0; word < RESULT_WORDS; word++) case_res[index * RESULT_WORDS + word] = reference_res[word];
+  endfunction
+
+  // compare the reference with the reference model's words of a LIMIT 1 case
+  function automatic void check_reference(int index);
+    int mismatches;
+    mismatches = 0;
+    checks++;
+    if (case_limit[index] != 1) fail($sformatf("case %s has LIMIT %0d, not 1", case_names[index], case_limit[index]));
+    solve_first(index, case_ratio[index]);
+    for (int word = 0; word < RESULT_WORDS; word++)
+      if (reference_res[word] !== case_res[index * RESULT_WORDS + word]) begin
+        if (mismatches == 0)
+          fail($sformatf("reference of case %s word %0d: %h, the model gives %h", case_names[index], word,
+                         reference_res[word], case_res[index * RESULT_WORDS + word]));
+        mismatches++;
+      end
+    if (mismatches == 0) note($sformatf("iteration-1 reference matches case %s", case_names[index]));
+  endfunction
+
+  // Antennas 0 to 32 have the model 0.5 + 0j and the rest 0, so each of antennas 0 to 32 has D = 2^33,
+  // r = 2^24 and a final shift of 43, and g' = RNE(row sum, 5). Each row sum is set to 24 mod 64, whose
+  // one set bit below the guard is bit 41 of num * r, so only that sticky bit rounds g' up.
+  function automatic int make_power_case(string name);
+    int index;
+    int pol;
+    int p;
+    int q;
+    int adjust;
+    longint row_re [64];
+    longint row_im [64];
+    longint sum_re;
+    longint sum_im;
+    index = new_case(name);
+    for (int element = 0; element < 128; element++)
+      put_model(index, element / 64, element % 64, (element % 64 <= 32) ? 16384 : 0, 0);
+    for (int term = 0; term < 8192; term++) begin
+      pol = term / 4096;
+      p = (term / 64) % 64;
+      q = term % 64;
+      if (q == 0) begin
+        sum_re = 0;
+        sum_im = 0;
+      end
+      row_re[q] = random_part(8192);
+      row_im[q] = random_part(8192);
+      if (q <= 32 && q != p) begin
+        sum_re += row_re[q];
+        sum_im += row_im[q];
+      end
+      if (q == 63) begin
+        if (p <= 32) begin
+          adjust = (p == 32) ? 31 : 32;
+          row_re[adjust] += ((24 - sum_re) % 64 + 64) % 64;
+          row_im[adjust] += ((24 - sum_im) % 64 + 64) % 64;
+        end
+        for (int column = 0; column < 64; column++) put_vis(index, pol, p, column, row_re[column], row_im[column]);
+      end
+    end
+    return index;
+  endfunction
+
+  // Rows of conj(m_q) scaled by 1 + e_p with |e_p| at most 24 / 1024, so every g' of iteration 1 lies
+  // within 2.4% of 1 + 0j and the test of iteration 1 passes at RATIO 65535 but not at RATIO 0.
+  function automatic int make_unit_case(string name);
+    int index;
+    int pol;
+    int p;
+    int q;
+    longint model_re [128];
+    longint model_im [128];
+    longint scale;
+    index = new_case(name);
+    for (int element = 0; element < 128; element++) begin
+      model_re[element] = random_part(10000);
+      model_im[element] = random_part(10000);
+      put_model(index, element / 64, element % 64, model_re[element], model_im[element]);
+    end
+    for (int term = 0; term < 8192; term++) begin
+      pol = term / 4096;
+      p = (term / 64) % 64;
+      q = term % 64;
+      if (q == 0) scale = 1024 + random_part(24);
+      if (q == p) put_vis(index, pol, p, q, random_part(30000), random_part(30000));
+      else put_vis(index, pol, p, q, model_re[64 * pol + q] * scale / 1024, -model_im[64 * pol + q] * scale / 1024);
+    end
+    return index;
+  endfunction
+
+  // copy a case's words under a new name
+  function automatic int copy_case(int source, string name);
+    int index;
+    index = new_case(name);
+    for (int word = 0; word < CHANNEL_WORDS; word++)
+      case_vis[index * CHANNEL_WORDS + word] = case_vis[source * CHANNEL_WORDS + word];
+    return index;
   endfunction
 
   // clocks
@@ -531,11 +800,29 @@ module gcal_pair_tb;
     apb_check(1, ADDR_STATUS, 32'h204);
   endtask
 
-  // registers of both copies, irq and a core reset
+  // registers of both copies, RATIO per channel, event counts, irq and a core reset
   task automatic test_regs();
-    int lim1, zero_den;
+    int lim1, zero_den, near_tie, power, unit_low, unit_high;
+    int unit;
     lim1 = load_case("lim1");
     zero_den = load_case("zero_den");
+    near_tie = load_case("near_tie");
+    check_reference(lim1);
+    check_reference(near_tie);
+
+    // build channels and their results at LIMIT 1
+    power = make_power_case("power");
+    expect_first(power, 256);
+    unit = make_unit_case("unit");
+    unit_low = copy_case(unit, "unit_ratio_0");
+    unit_high = copy_case(unit, "unit_ratio_65535");
+    expect_first(unit_low, 0);
+    expect_first(unit_high, 65535);
+    checks++;
+    if (case_res[unit_low * RESULT_WORDS + 64] !== 96'h0001_0001 ||
+        case_res[unit_high * RESULT_WORDS + 64] !== 96'h0101_0101)
+      fail($sformatf("unit case: status %h at RATIO 0 and %h at RATIO 65535, the test of iteration 1 must fail and pass",
+                     case_res[unit_low * RESULT_WORDS + 64], case_res[unit_high * RESULT_WORDS + 64]));
     initial_reset();
     irq_must_be_low = 1'b1;
     for (int copy = 0; copy < 2; copy++) begin
@@ -585,6 +872,59 @@ module gcal_pair_tb;
     apb_write(0, ADDR_IRQ_ENABLE, 32'h0);
     apb_write(1, ADDR_IRQ_ENABLE, 32'h0);
     irq_must_be_low = 1'b1;
+
+    // Copy 0 solves one channel at RATIO 0, 65535 and 0 in turn, and each status word shows the test of
+    // iteration 1 under the channel's own RATIO. Its channels come with valid-low gaps. Copy 1 takes the
+    // near-ties of the reciprocal and the power-of-two denominators.
+    note("RATIO 0, 65535 and 0 in copy 0, near-ties and power-of-two denominators in copy 1");
+    apb_write(0, ADDR_RATIO, 32'd0);
+    apb_idle(6);
+    send_owned(8, unit_low, 2);
+    send_owned(9, near_tie);
+    wait_results(20000, "RATIO 0 and near-ties");
+    apb_write(0, ADDR_RATIO, 32'd65535);
+    apb_idle(6);
+    send_owned(10, unit_high, 2);
+    send_owned(11, power);
+    wait_results(20000, "RATIO 65535 and power-of-two denominators");
+    apb_write(0, ADDR_RATIO, 32'd0);
+    apb_idle(6);
+    send_owned(12, unit_low, 2);
+
+    // abandon a capture in copy 1 with the next word 0
+    send_words(13, lim1, 0, 99, 0);
+    send_owned(15, lim1);
+    wait_results(20000, "RATIO 0 again and an abandoned capture");
+    apb_write(0, ADDR_RATIO, 32'd256);
+    res_density = 0;
+    apb_idle(6);
+    apb_check(0, ADDR_COUNT_SOLVED, 32'd4);
+    apb_check(1, ADDR_COUNT_SOLVED, 32'd4);
+    apb_check(0, ADDR_COUNT_MALFORMED, 32'd0);
+    apb_check(1, ADDR_COUNT_MALFORMED, 32'd1);
+    apb_check(1, ADDR_STATUS, 32'h206);
+
+    // A solve of copy 0 that ends behind its held results waits as exactly one stall. Read the count
+    // twice during the hold, since a count that stepped with the stalled cycles could match once.
+    note("res_in_valid held while copy 0 solves two channels");
+    res_density = 100;
+    send_owned(14, lim1);
+    send_owned(16, lim1);
+    for (int look = 0; look < 2; look++) begin
+      core_wait(2000);
+      apb_check(0, ADDR_COUNT_STALL, 32'd1);
+      apb_check(1, ADDR_COUNT_STALL, 32'd0);
+    end
+    res_density = 15;
+    wait_results(20000, "stall behind held results");
+    res_density = 0;
+    apb_idle(6);
+    apb_check(0, ADDR_COUNT_STALL, 32'd1);
+    apb_check(0, ADDR_COUNT_SOLVED, 32'd6);
+    apb_check(0, ADDR_STATUS, 32'h20C);
+    apb_write(0, ADDR_STATUS, 32'hF);
+    apb_write(1, ADDR_STATUS, 32'hF);
+    res_density = 15;
 
     // core reset of both copies during their solves
     apb_write(0, ADDR_LIMIT, 32'd128);
