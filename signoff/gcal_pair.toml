@@ -10,11 +10,11 @@ synth = "build/gcal_pair/synth/gcal_pair.v"
 def = "build/gcal_pair/final.def"
 gds = "build/gcal_pair/gcal_pair.gds"
 
-# each copy's power at the typical corner, from the macro's whole run signoff2 (208.3 mW)
+# each copy's power at the typical corner, from the macro's whole run signoff4 (207.3 mW)
 # It is stated here because a build without the macro's own sign-off report counts each copy as 0 mW, and
 # the static drop then passes on the strips' cells alone.
 [power]
-macro_mw.gcal = 208
+macro_mw.gcal = 207.3
 
 [[mode]]
 name = "func"
