@@ -210,3 +210,40 @@ Minor
      - Every gated clock net is given to the tree builder, and the skew is
        measured by the project's script
      - Skew and insertion script at every corner
+
+Layout review
+-------------
+
+DR-19 and DR-20 come from a review of the first routed layouts and their sign-off records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 32 28
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covering test or run
+   * - DR-19
+     - The floorplan modelled each strap pair 0.144 um above where the grid
+       draws it and kept pins one least spacing away, where a wide strap needs
+       0.072 um. The grid then cut eight M6 VSS straps short at both edges, and
+       the clock tree stage moved nine stream pin pairs after placement had
+       used their old place, so the abutment contract changed late
+     - The floorplan takes each strap from the grid's own settings at its
+       centre line and keeps every pin a track and the wide-metal spacing
+       clear. The clock tree stage moves no pin and stops instead. The
+       floorplan check fails on a pin near a strap and on an M6 strap short of
+       either edge, and the pair's seam check on a copy strap that does not
+       meet its twin
+     - ``check-floorplan`` and ``pair-check-seam`` on ``route4`` and ``pair5``,
+       both seen to fail on ``route3``
+   * - DR-20
+     - The requirement asks for a pair that routes DRC-clean across the seam,
+       but sign-off's DRC draws a fifth of the pair's 10 um windows, and the
+       draw of ``pair4`` held SEAMDRAWN of the SEAMTOTAL windows on the seam
+     - Further draws of the pair's DRC with ``--seed`` until every seam window
+       was drawn or eight seeds had run, and the macro's DRC with seeds 1 to 4
+       on its final database. Windows never drawn are listed
+     - ``pair5`` and its DRC seeds, ``signoff4`` and its DRC seeds
+       (``runs/pair.rst``); SEAMOPEN

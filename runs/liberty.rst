@@ -1,6 +1,38 @@
 Liberty views against the macro
 ===============================
 
+Fourth run
+----------
+
+Run ``liberty4`` compared the views of run ``route4`` (commit 831dd33), each written in a session with one
+corner loaded. Every corner passes the limit of 3% or 5 ps. The worst clock-to-output difference is +10.47 ps
+(+2.62%) at SS, +4.32 ps (+1.49%) at TT and +2.60 ps (+1.04%) at FF, all on scan outputs, and every setup and
+hold arc agrees within 0.72 ps.
+
+.. list-table:: Worst difference per arc class, ``liberty4``
+   :header-rows: 1
+
+   * - corner
+     - setup
+     - hold
+     - clock-to-output, max
+     - clock-to-output, min
+   * - SS
+     - -0.72 ps
+     - +0.11 ps
+     - -0.61 ps
+     - +10.47 ps (+2.62%)
+   * - TT
+     - -0.59 ps
+     - -0.13 ps
+     - -0.39 ps
+     - +4.32 ps (+1.49%)
+   * - FF
+     - -0.63 ps
+     - -0.13 ps
+     - -0.29 ps
+     - +2.60 ps (+1.04%)
+
 Third run
 ---------
 

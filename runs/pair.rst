@@ -1,6 +1,81 @@
 Pair layout runs
 ================
 
+Run ``pair5``
+-------------
+
+Run ``pair5`` (commit 831dd33) is the pair of ``pair4`` on the views of ``route4``, whose pins stand clear of
+the straps and whose 64 M6 straps all reach both edges. The pair's stages now run again whenever the content
+of the copy's views changes. The layout took 8 seconds from floorplan to finish. The seam check
+(``make pair-check-seam``) passes::
+
+    seam: PASS u_copy0 and u_copy1 abut at x = 356.616 um, upright and level
+    seam: PASS 64 of 64 M6 supply straps of gcal run from its west to its east edge
+    seam: PASS 64 of 64 supply straps of the west copy meet their twins at the seam
+    seam: PASS 275 of 275 stream outputs of the west copy meet their inputs in the east copy
+
+On the pair of ``pair4`` it had failed, because eight VSS straps of ``route3`` stopped 0.142 um short of both
+edges::
+
+    seam: FAIL 56 of 64 M6 supply straps of gcal run from its west to its east edge VSS@60.336 VSS@54.936 ...
+    seam: FAIL 56 of 64 supply straps of the west copy meet their twins at the seam {VSS 60336 60624} ...
+
+.. image:: ../doc/images/gcal_pair.png
+   :width: 640
+   :alt: the routed pair, two copies abutted, strips on the west, east and south
+
+.. image:: ../doc/images/gcal_pair_seam.png
+   :width: 480
+   :alt: a 24 x 12 um window on the seam, with two M6 strap pairs and the stream pins crossing it
+
+The pictures are drawn by ``make pair-image`` from ``pair5``, without the chip grid on M7 to M9 and without
+fillers. The first shows the whole pair (713.2 x 178.7 um) with the seam at 356.6 um, the second a window
+24 um wide and 12 um high on the seam, 40 um above the copies' foot, where two M6 strap pairs and the stream
+pins on every second track cross it.
+
+Its whole sign-off run (``signoff run signoff/gcal_pair.toml --record``, 26 minutes on six cores, beside other
+runs) ended in SIGNOFF OPEN on the port budgets alone, as ``pair4`` did::
+
+    PASS  every check but the ones below, 27 in all; drc ran on 260 of the die's 1296 windows
+    OPEN  slack        27 of 36 items passed
+            fail output_setup/func/SS: -0.33989 ns (at least 0), u_copy1/res_out_data[38] to res_out_data[38]
+            fail hold/func/SS: -0.30325 ns (at least 0), vis_in_data[118] to u_copy0/vis_in_data[118]
+    N/A   frozen, antenna, rebuilt, goals, faults, record (13 figures written to runs/signoff.csv)
+    SIGNOFF OPEN gcal_pair (not signed off): 27 passed; open: slack
+
+The static drop is 0.47% on VDD and 0.49% on VSS with each copy at 208 mW. Flat timing
+(``make pair-flat-timing``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup, whole pair
+     - hold, whole pair
+     - setup across the seam
+     - hold across the seam
+   * - SS
+     - +8.3 ps
+     - +13.3 ps
+     - +228.5 ps
+     - +178.9 ps
+   * - TT
+     - +85.1 ps
+     - +9.8 ps
+     - +361.4 ps
+     - +133.8 ps
+   * - FF
+     - +128.4 ps
+     - +6.9 ps
+     - +434.1 ps
+     - +103.9 ps
+
+DRC on the seam
+---------------
+
+SEAMSECTION
+
+
 Runs ``pair2`` to ``pair4``
 ---------------------------
 

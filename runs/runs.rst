@@ -212,6 +212,46 @@ fill; the 20 SRAMs add 25,111.2 um2.
      - 976 of the pair's own
      - 124.1
 
+   * - ``route4``
+     - 831dd33
+     - finish, GDS, views; every pin clear of the straps at the floorplan, no pin moved later
+     - +13.4 (FF +127.3)
+     - 0
+     - +13.3 (FF +6.9)
+     - 0 (262 gcell edges over the adjusted capacity, all with free tracks)
+     - 0
+     - 98,060
+     - 14,467.4
+   * - ``signoff4``
+     - 831dd33
+     - whole sign-off of ``route4`` with the outline goal: SIGNOFF PASS
+     - +28.1
+     - 0
+     - +7.6
+     - 0
+     - 0 (DRC and LVS pass)
+     - 98,060
+     - 14,467
+   * - ``liberty4``
+     - 831dd33
+     - Liberty views of ``route4`` against its extracted timing: pass at every corner
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``pair5``
+     - 831dd33
+     - pair on the views of ``route4``, whole sign-off: SIGNOFF OPEN (port budgets)
+     - -339.9 (ports on the copies' views; flat +8.3)
+     - 
+     - -303.2 (flat +6.9)
+     - 0
+     - 0 (DRC and LVS pass, seam check passes)
+     - 976 of the pair's own
+     - 124.1
 Records: ``lanes.rst``, ``place.rst``, ``bench.rst``, ``route.rst``, ``signoff.rst``, ``ir.rst``, ``pair.rst``,
 ``liberty.rst``. ``signoff.csv`` is written by the sign-off command's ``--record`` option, last by the runs
-``signoff3`` and ``pair4``.
+``signoff4`` and ``pair5``.

@@ -1,6 +1,49 @@
 Whole sign-off runs
 ===================
 
+Fourth run: SIGNOFF PASS with the outline goal
+----------------------------------------------
+
+Run ``signoff4`` was ``signoff run signoff/gcal.toml --record`` on the routed macro of run ``route4`` (commit
+831dd33), whose pins stand clear of the straps (``route.rst``). The macro's limits now carry the
+specification's outline goal, a die of at most 57,870 um2. It took 19 minutes on ten cores with signoff 1.6d and
+ended in SIGNOFF PASS::
+
+    PASS  every check but the six below, 28 in all, goals included
+    N/A   antenna, frozen, rebuilt, levels, faults, record (16 figures written to runs/signoff.csv)
+    goals: bench_iteration_cycles 1052 (at most 1064), solve_128_cycles 1.3482e+05 (at most 1.6479e+05),
+           die_area_um2 57868 (at most 57870)
+    figures: synth_cells=85963 placed_cells=98060 cell_area_um2=14467 power_mw=207.3 setup_slack_ns=0.028088
+             hold_slack_ns=0.00758 clock_latency_ns=0.2618 clock_skew_ns=0.0438 ir_drop_pct=0.460
+    SIGNOFF PASS gcal: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: ``signoff3`` and ``signoff4``
+   :header-rows: 1
+
+   * - figure
+     - ``signoff3``
+     - ``signoff4``
+   * - setup slack, worst mode and corner
+     - +34.3 ps
+     - +28.1 ps (SS, into the broadcast SRAM's write data, an estimate)
+   * - hold slack
+     - +7.7 ps
+     - +7.6 ps (FF)
+   * - clock latency / skew
+     - 261 / 35 ps
+     - 262 / 44 ps
+   * - static drop VDD / VSS
+     - 0.37% / 0.37%
+     - 0.38% / 0.46%
+   * - power at TT
+     - 208.4 mW
+     - 207.3 mW
+
+The setup and hold slack, the drop and the power rest on the SRAMs' typical-only views and on 3 mW stated for
+each SRAM, so they are estimates. DRC ran on 126 of the die's 630 windows. The mutants check caught 29 of 30
+drawn over all modules and 17 of 20 in control logic; the survivors are 7, 91, 104 and 111, each answered in
+``bench.rst``.
+
 Third run: SIGNOFF PASS
 -----------------------
 
