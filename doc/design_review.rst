@@ -241,9 +241,10 @@ DR-19 and DR-20 come from a review of the first routed layouts and their sign-of
    * - DR-20
      - The requirement asks for a pair that routes DRC-clean across the seam,
        but sign-off's DRC draws a fifth of the pair's 10 um windows, and the
-       draw of ``pair4`` held SEAMDRAWN of the SEAMTOTAL windows on the seam
+       draw of ``pair4`` held 9 of the 36 windows on the seam
      - Further draws of the pair's DRC with ``--seed`` until every seam window
        was drawn or eight seeds had run, and the macro's DRC with seeds 1 to 4
        on its final database. Windows never drawn are listed
      - ``pair5`` and its DRC seeds, ``signoff4`` and its DRC seeds
-       (``runs/pair.rst``); SEAMOPEN
+       (``runs/pair.rst``). Eight seeds reached 28 of the 36 seam windows, all
+       clean; the other eight are listed there as never checked

@@ -5,7 +5,7 @@ Integrating gcal
 each copy abutting the next with its east edge on the next copy's west edge. This note gives what you need to
 place, power, clock, time, test and reset the copies. The ports and their behaviour are specified in the
 *Placid-GCAL interface*. Unless a figure names another run, it comes from the release run ``release1``, in
-which ``make signoff`` rebuilt both levels from a clean checkout of commit COMMIT and the macro's sign-off
+which ``make signoff`` rebuilt both levels from a clean checkout of commit de3bbc5 and the macro's sign-off
 ended in SIGNOFF PASS.
 
 Hand-off views

@@ -7,7 +7,8 @@ Fourth run
 Run ``liberty4`` compared the views of run ``route4`` (commit 831dd33), each written in a session with one
 corner loaded. Every corner passes the limit of 3% or 5 ps. The worst clock-to-output difference is +10.47 ps
 (+2.62%) at SS, +4.32 ps (+1.49%) at TT and +2.60 ps (+1.04%) at FF, all on scan outputs, and every setup and
-hold arc agrees within 0.72 ps.
+hold arc agrees within 0.72 ps. The release run ``release1`` (commit de3bbc5) rebuilt the same views byte for
+byte, and its ``make check-liberty`` passed at every corner with the same figures.
 
 .. list-table:: Worst difference per arc class, ``liberty4``
    :header-rows: 1

@@ -73,7 +73,100 @@ The static drop is 0.47% on VDD and 0.49% on VSS with each copy at 208 mW. Flat 
 DRC on the seam
 ---------------
 
-SEAMSECTION
+The requirement asks for a pair that routes DRC-clean across the seam. The sign-off's DRC runs the kit's deck
+on a draw of 260 of the pair's 1,296 windows, a grid of 72 columns of 9.906 um and 18 rows of 9.93 um. The seam
+at x = 356.616 um is the boundary between columns 35 and 36, so the 36 windows of those two columns touch it.
+The window that each drawn GDS clip covers was read from the clip itself. The draw of ``pair4`` and
+``pair5`` (the same die, so the same draw) held 9 of them: column 35 rows 0, 3, 4, 7, 13 and 15, and
+column 36 rows 0, 7 and 8.
+
+Runs ``signoff run signoff/gcal_pair.toml --only drc --seed N`` for seeds 1 to 8, each with its own output
+folder and three jobs, ran on the database of ``pair5``, which ``release1`` rebuilt byte for byte. Every one
+passed (``PASS  drc  3 of 3 items passed``, 2,275 to 2,896 s each). Each drew 260 windows, among them these on
+the seam:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - column 35 (west copy), rows
+     - column 36 (east copy), rows
+     - seam windows drawn so far
+   * - ``pair5``
+     - 0, 3, 4, 7, 13, 15
+     - 0, 7, 8
+     - 9
+   * - seed 1
+     - 0, 6, 7, 13, 14
+     - 0, 5, 6, 8, 12, 16
+     - 15
+   * - seed 2
+     - 0, 5, 14
+     - 0, 2, 12
+     - 17
+   * - seed 3
+     - 0, 5, 12, 15, 16
+     - 0, 8, 9
+     - 20
+   * - seed 4
+     - 0
+     - 0
+     - 20
+   * - seed 5
+     - 0, 11, 14
+     - 0, 6, 7, 12
+     - 21
+   * - seed 6
+     - 0, 5, 6, 8
+     - 0, 1, 4, 5, 6, 7, 8, 14, 17
+     - 26
+   * - seed 7
+     - 0, 4, 5, 6, 7, 10, 11
+     - 0, 4, 12
+     - 27
+   * - seed 8
+     - 0, 1, 13
+     - 0, 8
+     - 28
+
+After eight seeds, 28 of the 36 seam windows have been drawn, and the deck found no violation in any of them.
+These eight seam windows were never checked by the deck (x in um across the seam, y in um from the pair's
+foot):
+
+.. list-table::
+   :header-rows: 1
+
+   * - window (column, row)
+     - x
+     - y
+   * - 35, 2
+     - 346.71 to 356.62
+     - 19.86 to 29.79
+   * - 35, 9
+     - 346.71 to 356.62
+     - 89.37 to 99.30
+   * - 35, 17
+     - 346.71 to 356.62
+     - 168.81 to 178.74
+   * - 36, 3
+     - 356.62 to 366.52
+     - 29.79 to 39.72
+   * - 36, 10
+     - 356.62 to 366.52
+     - 99.30 to 109.23
+   * - 36, 11
+     - 356.62 to 366.52
+     - 109.23 to 119.16
+   * - 36, 13
+     - 356.62 to 366.52
+     - 129.09 to 139.02
+   * - 36, 15
+     - 356.62 to 366.52
+     - 148.95 to 158.88
+
+The seam is therefore DRC-clean where it was drawn, which is not every window. The seam check shows that
+every strap and stream pin meets its twin exactly, and the finish stage keeps every signal shape at least half
+a spacing inside the copies' abutting edges, but neither replaces the deck on the eight windows above.
 
 
 Runs ``pair2`` to ``pair4``

@@ -252,6 +252,18 @@ fill; the 20 SRAMs add 25,111.2 um2.
      - 0 (DRC and LVS pass, seam check passes)
      - 976 of the pair's own
      - 124.1
+   * - ``release1``
+     - de3bbc5
+     - clean checkout, ``make signoff``: both levels from RTL to GDS, sign-off (gcal PASS, pair OPEN on its
+       port budgets), every own check passes; same databases as ``route4`` and ``pair5``
+     - +28.1 (pair ports -339.9; flat +8.3)
+     - 0
+     - +7.6 (pair ports -303.2; flat +6.9)
+     - 0
+     - 0 (DRC and LVS pass at both levels)
+     - 98,060
+     - 14,467
+
 Records: ``lanes.rst``, ``place.rst``, ``bench.rst``, ``route.rst``, ``signoff.rst``, ``ir.rst``, ``pair.rst``,
-``liberty.rst``. ``signoff.csv`` is written by the sign-off command's ``--record`` option, last by the runs
+``liberty.rst``, ``release.rst``. ``signoff.csv`` is written by the sign-off command's ``--record`` option, last by the runs
 ``signoff4`` and ``pair5``.

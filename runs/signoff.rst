@@ -44,6 +44,23 @@ each SRAM, so they are estimates. DRC ran on 126 of the die's 630 windows. The m
 drawn over all modules and 17 of 20 in control logic; the survivors are 7, 91, 104 and 111, each answered in
 ``bench.rst``.
 
+DRC seeds on ``route4``
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's DRC runs the kit's deck on a draw of 126 of the macro's 630 windows of 10 um. Runs
+``signoff run signoff/gcal.toml --only drc --seed N`` for seeds 1 to 4, each with its own output folder and
+three jobs, ran on the final database of ``route4``, which ``release1`` rebuilt byte for byte. Each passed::
+
+    seed 1  PASS  drc  3 of 3 items passed, 1427 s   (235,118 markers in 12 stock rules, not judged)
+    seed 2  PASS  drc  3 of 3 items passed, 1354 s   (226,159 markers in 14 stock rules, not judged)
+    seed 3  PASS  drc  3 of 3 items passed, 1552 s   (228,295 markers in 14 stock rules, not judged)
+    seed 4  PASS  drc  3 of 3 items passed, 1559 s   (227,709 markers in 13 stock rules, not judged)
+
+The window that each drawn GDS clip covers was read from the clip itself. Together with the draw of
+``signoff4``, the five draws reached 276 of the 630 windows; the draws overlap far more than independent
+fifths would. Of the 18 windows along each abutting edge, two on the west and two on the east were drawn. The
+other 354 windows, among them 16 on each abutting edge, were never checked by the deck.
+
 Third run: SIGNOFF PASS
 -----------------------
 
