@@ -10,8 +10,8 @@ read_spef $build/final_ss.spef
 
 # resolve the port budgets on the routed tree
 # The committed constraints count the port budgets from the register that stands nearest the mean clock
-# arrival, which the sign-off command's helper finds on the built tree. The written copy names that
-# register's clock pin as the reference, so it reads without the helper.
+# arrival, which a procedure of the sign-off command finds on the built tree. The written copy names that
+# register's clock pin as the reference, so it reads without that procedure.
 set ::clock_tree_built 1
 read_sdc constraints/gcal_$mode.sdc
 set_propagated_clock [all_clocks]
