@@ -53,6 +53,18 @@ of a copy run from edge to edge and meet their twins, and all 275 stream outputs
 inputs. Your tool may show the seam nets as unrouted. Give each a short wire inside the two pin shapes, as the
 pair's finish stage does, so that extraction annotates it.
 
+.. image:: images/gcal_pair.png
+   :width: 640
+   :alt: the routed pair, two copies abutted, strips on the west, east and south
+
+.. image:: images/gcal_pair_seam.png
+   :width: 480
+   :alt: a 24 x 12 um window on the seam, with two M6 strap pairs and the stream pins crossing it
+
+The pictures show the routed pair of ``release1`` without the grid above M6, and a window 24 um wide and
+12 um high on its seam, where two M6 strap pairs and the stream pins on every second track cross from one
+copy to the next (``make pair-image``).
+
 The APB, clocks, resets, scan and ``copy_id`` pins are on M5 on the south edge, every pin clear of the M5
 straps. Tie ``copy_id`` of each copy to its place in the row, 0 at the west end, with tie cells in your south
 strip. The pair ties copy 0 to 0 and copy 1 to 1 in its RTL. Keep your signals on M7 and above over the block,
