@@ -12,7 +12,9 @@ This document gives everything you can observe at the ports and registers of
 ``gcal`` and of the two-copy top ``gcal_pair``, which is enough to verify the
 macro as a black box. The arithmetic of the solve is specified in
 the *Placid-GCAL design specification*, section "The solve", and the NumPy
-reference model implements it bit for bit.
+reference model implements it bit for bit. The register map is that of release
+1.1. Software can tell it from the map of release 1.0 by the ``ID`` register
+(see `Release 1.0`_).
 
 The only size parameter is ``LANES`` (planned 4, legal 2 to 5). It changes the
 solve time but nothing at the ports. Figures below are given for ``LANES = 4``.
@@ -495,7 +497,7 @@ in full, so an address with ``apb_paddr[1:0]`` other than 0 is unmapped.
    * - 0x000
      - ``ID``
      - RO
-     - 0x47434C01
+     - 0x47434C02
      - Constant
    * - 0x004
      - ``CTRL``
@@ -521,14 +523,14 @@ in full, so an address with ``apb_paddr[1:0]`` other than 0 is unmapped.
      - ``STATUS``
      - W1C, RO
      - 0 (sticky bits)
-     - [0] ``OVERRUN``, [1] ``MALFORMED``, [2] ``SOLVED``, [3] ``STALL``, sticky
-       and cleared by writing 1. [8] ``CORE_RESET`` and [9] ``CAPTURE``, live
-       and read-only (see `Configuration`_)
+     - [0] ``OVERRUN``, [1] ``MALFORMED``, [2] ``SOLVED``, [3] ``STALL``,
+       [4] ``LIMIT``, sticky and cleared by writing 1. [8] ``CORE_RESET`` and
+       [9] ``CAPTURE``, live and read-only (see `Configuration`_)
    * - 0x018
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - [3:0], one enable per sticky bit of ``STATUS``. Range 0 to 15
+     - [4:0], one enable per sticky bit of ``STATUS``. Range 0 to 31
    * - 0x01C
      - ``COPY_ID``
      - RO
@@ -554,6 +556,11 @@ in full, so an address with ``apb_paddr[1:0]`` other than 0 is unmapped.
      - RO, core
      - 0
      - [7:0], STALL events
+   * - 0x030
+     - ``COUNT_LIMIT``
+     - RO, core
+     - 0
+     - [7:0], LIMIT events
 
 Bits not listed read as 0. Every other address in the 4 KB space is unmapped.
 
@@ -567,7 +574,7 @@ An access answers ``apb_pslverr = 1`` and has no effect in these cases:
   the legal range (for example ``CTRL = 2`` or ``RATIO = 0x10000``),
 * any access to a ``COUNT`` register while ``STATUS.CORE_RESET`` is 1.
 
-A write to ``STATUS`` never fails. It clears each of bits [3:0] that is written
+A write to ``STATUS`` never fails. It clears each of bits [4:0] that is written
 with 1, and the other bits of ``apb_pwdata`` are ignored. A failed read returns
 0.
 
@@ -620,7 +627,7 @@ starts after the core holds it.
 Status and interrupt
 ~~~~~~~~~~~~~~~~~~~~
 
-The four events are counted in the core by 8-bit counters that wrap from 255
+The five events are counted in the core by 8-bit counters that wrap from 255
 to 0. ``COUNT_*`` returns the count as seen in ``apb_clk``. A sticky bit of
 ``STATUS`` is set whenever the count of its event, as seen in ``apb_clk``,
 changes.
@@ -645,9 +652,17 @@ changes.
      - 3
      - A finished solve or a gain write of a solve begins to wait for earlier
        results to leave
+   * - LIMIT
+     - 4
+     - The status word of a solved channel leaves on ``res_out_*`` with X
+       converged or Y converged 0 (bit 8 or 24 of the word). It is counted in
+       the same cycle as the channel's SOLVED
 
 An event appears in ``COUNT_*``, in ``STATUS`` and on ``irq`` within five
-``apb_clk`` cycles. ``irq`` is the OR of ``STATUS[3:0] AND IRQ_ENABLE[3:0]``.
+``apb_clk`` cycles. Each count crosses into ``apb_clk`` on its own, so SOLVED and
+LIMIT of one channel can appear one ``apb_clk`` cycle apart, in either order,
+and a read between them sees one without the other. ``irq`` is the OR of
+``STATUS[4:0] AND IRQ_ENABLE[4:0]``.
 It is a level in the ``apb_clk`` domain and stays high until software clears
 the bits or their enables.
 
@@ -879,3 +894,41 @@ An APB access reaches only the copy selected by ``apb_paddr[12]``, and
 ``apb_prdata``, ``apb_pslverr`` and ``apb_pready`` come from that copy during
 the access. The clocks and resets are shared by both copies. Each stream word
 passes both forward registers, so the pair delays the streams by two cycles.
+
+
+Release 1.0
+-----------
+
+Release 1.1 adds the LIMIT event to the register file of release 1.0. The
+ports, the streams, the resets and the four events of release 1.0 (OVERRUN,
+MALFORMED, SOLVED and STALL) are the same in both releases. The table lists
+every register that differs.
+
+.. list-table:: Registers that differ between the releases
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Register
+     - Release 1.0
+     - Release 1.1
+   * - ``ID``
+     - 0x47434C01
+     - 0x47434C02
+   * - ``STATUS``
+     - Sticky bits [3:0], bit 4 reads 0
+     - Sticky bits [4:0], with [4] ``LIMIT``
+   * - ``IRQ_ENABLE``
+     - [3:0]. Range 0 to 15
+     - [4:0]. Range 0 to 31
+   * - ``COUNT_LIMIT`` (0x030)
+     - Unmapped
+     - LIMIT events
+   * - ``irq``
+     - OR of ``STATUS[3:0] AND IRQ_ENABLE[3:0]``
+     - OR of ``STATUS[4:0] AND IRQ_ENABLE[4:0]``
+
+Read ``ID`` before you program ``IRQ_ENABLE`` or read ``COUNT_LIMIT``. A copy
+of release 1.0 answers ``apb_pslverr`` to any access to 0x030, because the
+address is unmapped there, and to a write of 16 to 31 to ``IRQ_ENABLE``, which
+then keeps its value. A write of 0x1F to ``STATUS`` clears every sticky bit in
+both releases.

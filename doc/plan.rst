@@ -430,6 +430,11 @@ configuration set is launched with a toggle only after the core has
 acknowledged the previous one, and the core loads its shadow registers two
 ``core_clk`` cycles after the toggle changes.
 
+The register map is given in the *Placid-GCAL interface*, section "Register
+file". Release 1.1 adds ``COUNT_LIMIT`` at 0x030 and ``STATUS[4]``, widens
+``IRQ_ENABLE`` to [4:0] and changes ``ID`` to 0x47434C02. Every other register
+keeps its name, width and logic from release 1.0.
+
 
 Memories
 --------
@@ -609,6 +614,11 @@ that step at most once a cycle. Each counter is synchronized into ``apb_clk``
 by two flops under a max-delay bound of one core period and converted to binary
 there, where the status bits and ``irq`` are formed. No single-cycle event can
 be lost, and a count read across a carry never shows a mix of two values.
+Release 1.0 has four counters, for OVERRUN, MALFORMED, SOLVED and STALL, which
+share one 32-bit synchronizer and one last-seen register. The LIMIT counter of
+release 1.1 crosses in its own 8-bit synchronizer and has its own last-seen
+register under the same reset rules, so the 1.0 crossing keeps its flops in the
+ECO. The result chain raises LIMIT with SOLVED, from the same status word.
 
 The core's reset state is sent to ``apb_clk`` as an indication that the core
 holds until ``apb_clk`` has acknowledged it, because a core reset of the
@@ -820,6 +830,29 @@ SLVT cells are at most 25% of the cells, and LVT is unrestricted. SLVT is
 expected only on the lane accumulate loops, the SRAM read paths into the word
 registers and the stream port paths.
 
+ECOs and spare cells
+~~~~~~~~~~~~~~~~~~~~
+
+A change after release 1.0 is made as an ECO on the routed database, so that
+the frozen flow still rebuilds 1.0. The ECO synthesizes the patched RTL with
+the frozen script, takes the cones of the changed and new registers from that
+netlist, cuts the changed endpoints from their old cones and sweeps the gates
+that drive nothing any more. The new cells go into free sites near their logic
+while every start cell is held, new registers join the clock leaf of a start
+register of the same clock and gating, and they are stitched into a chain of
+their domain, with a synchronizer's first stage just ahead of its second. Only
+the changed nets are routed again.
+
+The 1.1 ECO also places spare cells for later metal-only changes, about half a
+percent of the start cells in groups spread over the logic band. Each group
+holds two flops, two each of NAND2, NOR2 and inverters, an AND-OR that serves
+as a multiplexer with an inverter, an XOR, a buffer, a tie-high cell and the
+tie-low cell that holds every input of the group. The spares are two stated
+exceptions to the rules above. They serve no function until a later ECO wires
+them in, and their flops stay off the scan chains, since a chain through them
+would have to be cut again when they are used. The floorplan check takes them
+off the chain count by name (``spare_*``).
+
 
 
 Sequencer timing
@@ -919,7 +952,10 @@ a height to width of 1:2, from the synthesized area of 86,010 cells.
 The figures of the pipelines and of the sequencer timing are those of the RTL in
 the ``workload`` and ``limits`` runs named above. Both runs pass bit-exact.
 Every figure that depends on the SRAM timing or power is an estimate, because
-the SRAM Liberty views are typical only and state no power.
+the SRAM Liberty views are typical only, and their power (clock-pin energy in
+every cycle and leakage, about 3.8 mW an SRAM) is not the specification's. The
+power analysis counts each SRAM once, at the specification's 3 mW while
+accessed, as if it were accessed in every cycle.
 
 The RTL differs from the plan in three points, none of which breaks a limit of
 the specification:
