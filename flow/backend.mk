@@ -119,25 +119,29 @@ route-image: $(BUILD)/final.png
 # hand-off views
 # One folder with what a chip team takes: the GDS, the abstract, Liberty and parasitics of each corner, the
 # routed netlist and the constraints of both modes, with a manifest of sizes, SHA-256 sums and the commit.
-HANDOFF := $(BUILD)/handoff
+# The recipe takes the build folder of a release, so that release 1.0 and its ECOs hand off alike.
 HANDOFF_MODES := func shift
 
-.PHONY: handoff
-handoff: $(BUILD)/views/gcal.lef $(BUILD)/views/gcal.gds flow/handoff_sdc.tcl
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	cp $(BUILD)/views/gcal.gds $(BUILD)/views/gcal.lef $(BUILD)/views/gcal.v $(HANDOFF)/
-	for corner in $(VIEW_CORNERS); do \
-		cp $(BUILD)/views/gcal_$$corner.lib $(HANDOFF)/ && cp $(BUILD)/final_$$corner.spef $(HANDOFF)/gcal_$$corner.spef || exit 1; \
-	done
-	for mode in $(HANDOFF_MODES); do \
-		GCAL_BUILD=$(BUILD) GCAL_MODE=$$mode GCAL_SDC_OUT=$(HANDOFF)/gcal_$$mode.sdc $(LAYOUT) flow/handoff_sdc.tcl \
-			> $(BUILD)/handoff_$$mode.log 2>&1 || { tail -20 $(BUILD)/handoff_$$mode.log; exit 1; }; \
-		grep '^handoff:' $(BUILD)/handoff_$$mode.log; \
-	done
-	@commit=$$(git rev-parse HEAD); \
-		if [ -n "$$(git status --porcelain --untracked-files=no)" ]; then commit="$$commit with uncommitted changes"; fi; \
-		{ echo "# gcal hand-off views, written by make handoff"; echo "# commit $$commit"; \
-		echo "# file, bytes, SHA-256"; \
-		cd $(HANDOFF) && for file in $$(ls | grep -v '^MANIFEST$$'); do \
-			echo "$$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1)"; done; } > $(HANDOFF)/MANIFEST
-	cat $(HANDOFF)/MANIFEST
+define handoff_views
+rm -rf $(1)/handoff && mkdir -p $(1)/handoff
+cp $(1)/views/gcal.gds $(1)/views/gcal.lef $(1)/views/gcal.v $(1)/handoff/
+for corner in $(VIEW_CORNERS); do \
+	cp $(1)/views/gcal_$$corner.lib $(1)/handoff/ && cp $(1)/final_$$corner.spef $(1)/handoff/gcal_$$corner.spef || exit 1; \
+done
+for mode in $(HANDOFF_MODES); do \
+	GCAL_BUILD=$(1) GCAL_MODE=$$mode GCAL_SDC_OUT=$(1)/handoff/gcal_$$mode.sdc $(LAYOUT) flow/handoff_sdc.tcl \
+		> $(1)/handoff_$$mode.log 2>&1 || { tail -20 $(1)/handoff_$$mode.log; exit 1; }; \
+	grep '^handoff:' $(1)/handoff_$$mode.log; \
+done
+@commit=$$(git rev-parse HEAD); \
+	if [ -n "$$(git status --porcelain --untracked-files=no)" ]; then commit="$$commit with uncommitted changes"; fi; \
+	{ echo "# gcal $(2) hand-off views, written by make"; echo "# commit $$commit"; \
+	echo "# file, bytes, SHA-256"; \
+	cd $(1)/handoff && for file in $$(ls | grep -v '^MANIFEST$$'); do \
+		echo "$$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1)"; done; } > $(1)/handoff/MANIFEST
+cat $(1)/handoff/MANIFEST
+endef
+
+.PHONY: handoff-1.0
+handoff-1.0: $(BUILD)/views/gcal.lef $(BUILD)/views/gcal.gds flow/handoff_sdc.tcl
+	$(call handoff_views,$(BUILD),release 1.0)

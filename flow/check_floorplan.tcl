@@ -2,6 +2,10 @@
 
 source flow/settings.tcl
 set build $::env(GCAL_BUILD)
+
+# take extra cells off the chains
+# An ECO's spare flops stay off the chains by design. GCAL_KEEP_OFF names them, with the reset synchronizers.
+if {[info exists ::env(GCAL_KEEP_OFF)]} { lappend scan(keep_off) {*}$::env(GCAL_KEEP_OFF) }
 set placed [expr {[info exists ::env(GCAL_DB)] ? $::env(GCAL_DB) : "$build/place.odb"}]
 read_db $placed
 
@@ -302,7 +306,7 @@ set stray [lmap name $plain_flops {
     foreach pattern $scan(keep_off) { if {[string match $pattern $name]} { set off 1 } }
     expr {$off ? [continue] : $name}
 }]
-result [expr {[llength $stray] == 0}] "[llength $plain_flops] flops without scan, all in the reset synchronizers [lrange $stray 0 4]"
+result [expr {[llength $stray] == 0}] "[llength $plain_flops] flops without scan, all in $scan(keep_off) [lrange $stray 0 4]"
 
 if {$failures} {
     puts "check_floorplan: $failures checks failed on $placed"
