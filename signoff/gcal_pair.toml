@@ -3,7 +3,7 @@ design = "designs/gcal_pair.json"
 
 # where the hardened copy's views stand; -D gcal_views=DIR points elsewhere
 [vars]
-gcal_views = "build/gcal/views"
+gcal_views = "build/gcal_eco1/views"
 
 [files]
 synth = "build/gcal_pair/synth/gcal_pair.v"
