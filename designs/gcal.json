@@ -66,7 +66,9 @@
       "+test=drain",
       "+test=limits",
       "+test=halves",
-      "+test=odd"
+      "+test=odd",
+      "+test=iteration",
+      "+test=ratio"
     ]
   },
   "spec": "doc/plan.rst",

@@ -868,7 +868,10 @@ The tables of this section were measured on the RTL at ``LANES = 4`` in the
 1,052 cycles is the testbench's own measurement. The other figures were read
 from the sequencer's signals in the same runs and are not checked by the
 testbench. The 1,048 cycles of an iteration in which X runs alone, after Y has
-stopped, were read the same way in run ``probe91``.
+stopped, were first read the same way in run ``probe91``. The ``iteration`` run
+of the testbench now measures both from the ports, 1,052 cycles between
+``lim1`` and ``lim2`` and 1,048 between two channels whose X runs one more
+iteration alone, and fails on any other count.
 
 .. list-table:: Iteration timing
    :header-rows: 1

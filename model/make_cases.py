@@ -117,10 +117,47 @@ def near_tie(skip=0, start=1_990_000):
     return {"model_re": model_re, "model_im": model_im, "vis_re": vis_re, "vis_im": vis_im, "gains": None}
 
 
+# Antennas 0 to 32 have the model 0.5 + 0j and the rest 0, so in iteration 1 each of them has D = 2^33,
+# r = 2^24 and a final shift of 43, and g' = RNE(row sum, 5). Each row sum over those antennas is set to
+# 24 mod 64, which leaves bit 41 of num * r as the only set bit below the guard.
+def power(seed):
+    rng = np.random.default_rng(seed)
+    model_re = np.where(np.arange(ANTENNAS) <= 32, 16384, 0).astype(np.int64)
+    model_im = np.zeros(ANTENNAS, dtype=np.int64)
+    vis_re = rng.integers(-8192, 8193, (ANTENNAS, ANTENNAS)).astype(np.int64)
+    vis_im = rng.integers(-8192, 8193, (ANTENNAS, ANTENNAS)).astype(np.int64)
+    for p in range(33):
+        adjust = 31 if p == 32 else 32
+        for part in (vis_re, vis_im):
+            total = sum(int(part[p, q]) for q in range(33) if q != p)
+            part[p, adjust] += (24 - total) % 64
+    return {"model_re": model_re, "model_im": model_im, "vis_re": vis_re, "vis_im": vis_im, "gains": None}
+
+
+# Rows of conj(m_q) scaled by 1 + e_p with |e_p| at most 24 / 1024, so every g' of iteration 1 lies within
+# 2.4% of 1 + 0j and the test of iteration 1 passes at RATIO 65535 but not at RATIO 0.
+def unit(seed):
+    rng = np.random.default_rng(seed)
+    model_re = rng.integers(-10000, 10001, ANTENNAS).astype(np.int64)
+    model_im = rng.integers(-10000, 10001, ANTENNAS).astype(np.int64)
+    scale = 1024 + rng.integers(-24, 25, ANTENNAS).astype(np.int64)
+    vis_re = (scale[:, None] * model_re[None, :]) // 1024
+    vis_im = -((scale[:, None] * model_im[None, :]) // 1024)
+    diagonal = np.arange(ANTENNAS)
+    vis_re[diagonal, diagonal] = rng.integers(-30000, 30001, ANTENNAS)
+    vis_im[diagonal, diagonal] = rng.integers(-30000, 30001, ANTENNAS)
+    return {"model_re": model_re, "model_im": model_im, "vis_re": vis_re, "vis_im": vis_im, "gains": None}
+
+
 def pol_source(params):
     params = dict(params)
-    if params.pop("kind", "point") == "near_tie":
+    kind = params.pop("kind", "point")
+    if kind == "near_tie":
         return near_tie(**params)
+    if kind == "power":
+        return power(**params)
+    if kind == "unit":
+        return unit(**params)
     return point_source(**params)
 
 
@@ -178,6 +215,19 @@ CASES = [
      "LIMIT 8 and RATIO 0, same data as thr_b, for cycles per iteration"),
     ("thr_b", dict(seed=0), dict(seed=3), 24, 0,
      "LIMIT 24 and RATIO 0, same data as thr_a, for cycles per iteration"),
+    ("x_alone_10", dict(seed=33), dict(seed=12), 10, DEFAULT_RATIO,
+     "data of rand5 at LIMIT 10, Y converges at iteration 7 and X runs on alone"),
+    ("x_alone_11", dict(seed=33), dict(seed=12), 11, DEFAULT_RATIO,
+     "data of rand5 at LIMIT 11, one more iteration of X alone than x_alone_10"),
+    ("power", dict(kind="power", seed=601), dict(kind="power", seed=602), 1, DEFAULT_RATIO,
+     "power-of-two denominators: D = 2^33 and r = 2^24 for antennas 0 to 32, and only the sticky bit 41 "
+     "of num * r rounds g' up"),
+    ("unit_ratio_0", dict(kind="unit", seed=701), dict(kind="unit", seed=702), 1, 0,
+     "gains near 1 + 0j at RATIO 0, the test of iteration 1 fails"),
+    ("unit_ratio_65535", dict(kind="unit", seed=701), dict(kind="unit", seed=702), 1, 0xFFFF,
+     "same data as unit_ratio_0 at RATIO 65535, the test of iteration 1 passes"),
+    ("unit_x_ratio_65535", dict(kind="unit", seed=703), dict(seed=35), 1, 0xFFFF,
+     "X near 1 + 0j and Y of lim1 at RATIO 65535, the test of iteration 1 passes for X alone"),
 ]
 
 
@@ -228,8 +278,10 @@ them into a temporary folder and exits with 1 if any committed file differs.
 
 Every channel is synthetic. A point-source model m and true gains g give
 V[p][q] = g_p conj(g_q m_q) plus complex Gaussian noise, quantized to Q1.15 with saturation,
-from fixed seeds. The exception is ``near_tie``, whose model elements are all equal and whose
-rows are chosen sums. The diagonal holds non-zero values, which the load port must zero on capture.
+from fixed seeds. The exceptions are built for one rounding or test. ``near_tie`` has equal model
+elements and rows of chosen sums, ``power`` has power-of-two denominators and rows of chosen sums,
+and the ``unit_ratio`` cases have rows of the conjugate model scaled by nearly 1. The diagonal holds
+non-zero values, which the load port must zero on capture.
 The channels come from NumPy's default random generator and its floating-point functions, so a
 NumPy release that changes either can change the files. The check above then reports it.
 

@@ -17,10 +17,11 @@ Mutant survivors
 The sign-off draws 30 mutants over all modules and 20 more in control logic for each bench, and a mutant
 survives when every run of the bench still passes. The macro's run ``mut0`` left four survivors and the pair's
 run ``mut1`` left eight. Each was read against the RTL and the two specifications. Where the specification
-fixes what the mutant changes, the pair's ``regs`` run now tests it. The macro's testbench is unchanged,
-because its four survivors change no result or only a cycle that the specification leaves free.
+fixes what the mutant changes, the pair's ``regs`` run now tests it. Survivor 91 of the macro changes a
+cycle that the design specification now fixes, and the macro's new ``iteration`` run catches it (see "Runs
+added to the macro's testbench" below). The macro's other three survivors change no result.
 
-.. list-table:: Mutant runs, ``signoff run --only design,bench,coverage,mutants -j 4`` (pair without coverage)
+.. list-table:: Mutant runs, ``signoff run --only design,bench,coverage,mutants -j 4`` (pair without coverage, ``mut5`` without design)
    :header-rows: 1
 
    * - run
@@ -53,6 +54,12 @@ because its four survivors change no result or only a cycle that the specificati
      - 18 of 20
      - 92, 96
      - 8 min 3 s
+   * - ``mut5``
+     - macro, ten runs
+     - 29 of 30
+     - 18 of 20
+     - 7, 104, 111
+     - 8 min 56 s
 
 Every bench run passed on the RTL in ``mut2`` and ``mut3``. The eight macro runs take 3.8 s together and the
 two pair runs 1.2 s. The last lines of ``mut3`` read::
@@ -84,10 +91,9 @@ two pair runs 1.2 s. The last lines of ``mut3`` read::
      - Write bypass of the X written flag stuck at 0 (the X copy of the loop over polarizations)
      - Group 15 of round 0 waits one slot for the flag of X word 15 when Y has stopped, so an iteration with
        X alone takes 1,052 cycles instead of 1,048. Results and their order do not change
-     - Argued free. A solve of ``LIMIT`` iterations may take up to 1,064 ``LIMIT`` + 200 cycles,
-       *Placid-GCAL interface*, "Spacing of owned channels", and the design specification gives 1,052 for
-       every iteration after the first, "Sequencer timing", which the mutant also meets
-     - ``probe91``, ``replay91``
+     - Caught by ``iteration``: an iteration of X alone must take 1,048 cycles, design specification,
+       "Sequencer timing", and the mutant's took 1,052
+     - ``mutA``, ``mut5``
    * - 104
      - control, macro
      - ``start_role`` loaded in every cycle instead of at the channel start
@@ -186,7 +192,84 @@ the RTL with a monitor on the sequencer and found iterations of 1,052 cycles wit
 iterations alone, gave its first result word 20 cycles later than the RTL did, and every other channel 4 or 5.
 
 Two points are left open. The equivalences of 7, 92, 96, 104 and 111 rest on reasoning, since the sign-off's
-proof did not decide them. The power-of-two denominators and the per-channel ``RATIO`` are tested in the
-pair's bench only, so the macro's own bench does not cover them. The design specification gave 1,052 cycles
-for every iteration after the first; it now also gives the 1,048 cycles of an iteration with X alone, which
-``probe91`` measured and which no test holds.
+proof did not decide them. The pair's bench and the macro's bench now both test the power-of-two
+denominators and a ``RATIO`` that changes between channels, but no mutant of the macro's draw touches the
+reciprocal's sticky bits or the latching of ``RATIO``, so those checks of the macro were seen to fail only on
+the altered expected words of ``bad4``.
+
+Runs added to the macro's testbench
+===================================
+
+The macro's testbench has two more runs, ``iteration`` and ``ratio``, ten in all. Their channels are made by
+the case generator and solved by the reference model, like every other case.
+
+The ``iteration`` run measures an iteration at the ports. It solves four channels one at a time with
+``res_in_valid`` low: ``lim1`` and ``lim2``, which hold the same data at LIMIT 1 and 2, then ``x_alone_10``
+and ``x_alone_11``, the data of ``rand5`` at LIMIT 10 and 11. In these two, Y converges at iteration 7 and X
+runs to the limit, so their solves differ by one iteration of X alone, and the run checks this from their
+iteration counts and converged flags. For each channel the run takes the span from word 2079 on the input to
+the status word on ``res_out``. A solve starts a fixed number of cycles after word 2079 when the sequencer is
+idle, and with ``res_in_valid`` low the 65 words leave at full rate, so the difference of two spans is the
+length of the added iteration. The sequencer issues in slots of a four-cycle count that starts at the core
+reset, so word 2079 of each channel is sent in slot 0. Without that alignment, ``lim2`` came out 1,051 cycles
+longer than ``lim1`` in run ``a1``. The run fails unless ``lim2`` minus ``lim1`` is 1,052 cycles and
+``x_alone_11`` minus ``x_alone_10`` is 1,048 cycles, *Placid-GCAL design specification*, "Sequencer timing",
+and it prints the second as ``FIGURE x_alone_iteration_cycles``.
+
+The ``ratio`` run solves eight channels at LIMIT 1, each loaded while the one ahead of it is solved, and the
+testbench writes each channel's ``RATIO`` during the solve ahead of it. The order is ``unit_ratio_0``,
+``unit_ratio_65535``, ``unit_ratio_0``, ``power`` at 256, ``unit_ratio_65535``, ``lim1`` at 256,
+``unit_ratio_0`` and ``unit_x_ratio_65535``. The unit cases have gains within 2.4% of 1 + 0j, so the test of
+iteration 1 fails at ``RATIO`` 0 and passes at 65535, for both polarizations or, in ``unit_x_ratio_65535``,
+for X alone. In ``power``, antennas 0 to 32 have D = 2^33 and r = 2^24, and each of their row sums leaves bit
+41 of ``num * r`` as the only set bit below the guard, so the sticky bits alone round g' up. Every result
+word is compared bit for bit with the reference model's.
+
+.. list-table:: Runs of the macro's testbench, ``signoff run --only lock,design,bench -j 4`` (``a2``)
+   :header-rows: 1
+
+   * - run
+     - time
+   * - ``workload``
+     - 0.94 s
+   * - ``resets``
+     - 0.35 s
+   * - ``regs``
+     - 0.12 s
+   * - ``errors``
+     - 0.63 s
+   * - ``drain``
+     - 0.24 s
+   * - ``limits``
+     - 1.52 s
+   * - ``halves``
+     - 0.22 s
+   * - ``odd``
+     - 0.56 s
+   * - ``iteration``
+     - 0.31 s
+   * - ``ratio``
+     - 0.20 s
+   * - all ten
+     - 5.06 s, against 3.8 s for the eight runs before
+
+Each new check was seen to fail once. ``bad3`` ran the testbench with the expected iteration of X alone set
+to 1,052 cycles, and ``bad4`` ran ``ratio`` from the build of ``a2`` on a copy of the cases with three expected
+words altered: the status word of ``unit_ratio_0`` set to that of ``unit_ratio_65535``, the status word of
+``unit_x_ratio_65535`` set to both polarizations converged, and the real part of g_X of antenna 0 of ``power``
+set one LSB low, which is what a lost sticky bit gives. Mutant 91 failed in ``mutA`` and again in ``mut5``::
+
+    bad3   iteration: an iteration of X alone took 1048 cycles, expected 1052
+    bad4   res_out: expected chan 9 ant 64 data ...01010101 (case unit_ratio_0), seen ... 00010001
+    bad4   res_out: expected chan 57 ant 0 data 00010900010b000017000376 (case power), seen ... 0377
+    bad4   res_out: expected chan 121 ant 64 data ...01010101 (case unit_x_ratio_65535), seen ... 00010101
+    91     iteration: an iteration of X alone took 1052 cycles, expected 1048
+
+``mutA`` ran the mutants alone on the testbench before ``unit_x_ratio_65535`` was added, with the same
+verdicts as ``mut5``. ``mut5`` also measured coverage over the ten runs::
+
+    PASS  coverage     3 of 3 items passed, 125 s
+    lines pass 99.337 % (at least 90), 1198 of 1206 covered
+    branches pass 98.687 % (at least 90), 526 of 533 covered
+    all pass 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent, 2 set aside)
+    control pass 90 % (at least 70), 18 of 20 caught (2 others proved equivalent)

@@ -1532,6 +1532,116 @@ module gcal_tb;
     check_counts(overrun, malformed, 7, 0, 0);
   endtask
 
+  // iteration: one iteration of both polarizations and one of X alone, from the status word's arrival
+  localparam int ITERATION_BOTH_CYCLES = 1052;
+  localparam int ITERATION_X_ALONE_CYCLES = 1048;
+
+  // The sequencer works in slots of a free-running count of four cycles from the core reset, so every
+  // measured channel must end its load in the same slot for the spans to differ by whole iterations.
+  task automatic solve_alone(input int chan, input int case_index, output longint span);
+    int id;
+    while ((core_cycle - core_rise_cycle) % 4 != 0) vis_gap(1);
+    send_owned(chan, case_index, 0, 1'b1, id);
+    checks++;
+    if ((entry_loaded[id] - core_rise_cycle) % 4 != 0)
+      fail($sformatf("iteration: word 2079 of %s left in slot %0d, not 0", case_names[case_index],
+                     (entry_loaded[id] - core_rise_cycle) % 4));
+    wait_results(solve_cycles(case_index), case_names[case_index]);
+    span = entry_done[id] - entry_loaded[id];
+    note($sformatf("%s: status word %0d cycles after word 2079", case_names[case_index], span));
+  endtask
+
+  task automatic test_iteration();
+    int lim1, lim2, x_alone_10, x_alone_11;
+    longint span_lim1, span_lim2, span_x_10, span_x_11;
+    longint both;
+    longint x_alone;
+    lim1 = load_case("lim1");
+    lim2 = load_case("lim2");
+    x_alone_10 = load_case("x_alone_10");
+    x_alone_11 = load_case("x_alone_11");
+
+    // check that each pair differs by exactly one iteration
+    checks++;
+    if (case_iter_x[lim1] != 1 || case_iter_y[lim1] != 1 || case_iter_x[lim2] != 2 || case_iter_y[lim2] != 2)
+      fail("iteration: lim1 and lim2 do not stop both polarizations at iterations 1 and 2");
+    checks++;
+    if (case_iter_x[x_alone_11] != case_iter_x[x_alone_10] + 1 || case_conv_x[x_alone_10] != 0 ||
+        case_conv_x[x_alone_11] != 0 || case_conv_y[x_alone_10] != 1 || case_conv_y[x_alone_11] != 1 ||
+        case_iter_y[x_alone_10] != case_iter_y[x_alone_11] || case_iter_y[x_alone_10] + 2 >= case_iter_x[x_alone_10])
+      fail("iteration: x_alone_10 and x_alone_11 do not differ in one iteration of X after Y stopped");
+
+    // Keep res_in_valid low and solve each channel alone, so that the solve starts a fixed number of cycles
+    // after word 2079 and the 65 result words leave at full rate.
+    copy_id = 5'd6;
+    initial_reset();
+    configure(8, 128, 256, 4'h0);
+    res_mode = RES_IDLE;
+    irq_must_be_low = 1'b1;
+    solve_alone(6, lim1, span_lim1);
+    solve_alone(14, lim2, span_lim2);
+    solve_alone(22, x_alone_10, span_x_10);
+    solve_alone(30, x_alone_11, span_x_11);
+
+    // compare the differences with the iteration timing
+    both = span_lim2 - span_lim1;
+    x_alone = span_x_11 - span_x_10;
+    note($sformatf("iteration 2 of lim2 with both polarizations: %0d cycles", both));
+    $display("FIGURE x_alone_iteration_cycles %0d", x_alone);
+    checks++;
+    if (both != ITERATION_BOTH_CYCLES)
+      fail($sformatf("iteration: lim2 took %0d cycles more than lim1, expected %0d", both, ITERATION_BOTH_CYCLES));
+    checks++;
+    if (x_alone != ITERATION_X_ALONE_CYCLES)
+      fail($sformatf("iteration: an iteration of X alone took %0d cycles, expected %0d", x_alone,
+                     ITERATION_X_ALONE_CYCLES));
+    apb_idle(10);
+    check_counts(0, 0, 4, 0, 0);
+    apb_check(ADDR_STATUS, 32'h204);
+  endtask
+
+  // ratio: RATIO changed between back-to-back channels, power-of-two denominators
+  task automatic test_ratio();
+    int unit_low, unit_high, unit_x, power, lim1;
+    int id;
+    unit_low = load_case("unit_ratio_0");
+    unit_high = load_case("unit_ratio_65535");
+    unit_x = load_case("unit_x_ratio_65535");
+    power = load_case("power");
+    lim1 = load_case("lim1");
+    checks++;
+    if (case_ratio[unit_low] != 0 || case_conv_x[unit_low] != 0 || case_conv_y[unit_low] != 0 ||
+        case_ratio[unit_high] != 65535 || case_conv_x[unit_high] != 1 || case_conv_y[unit_high] != 1)
+      fail("ratio: the unit cases do not fail the test of iteration 1 at RATIO 0 and pass it at 65535");
+    checks++;
+    if (case_ratio[unit_x] != 65535 || case_conv_x[unit_x] != 1 || case_conv_y[unit_x] != 0)
+      fail("ratio: unit_x_ratio_65535 does not pass the test of iteration 1 for X alone");
+    copy_id = 5'd9;
+    initial_reset();
+    configure(16, 1, 0, 4'h0);
+    res_mode = RES_RANDOM;
+    res_density = 6;
+    irq_must_be_low = 1'b1;
+
+    // The bench writes each channel's RATIO while the solve ahead of it runs, so every status word shows the
+    // test of iteration 1 under its own channel's RATIO.
+    send_owned(9, unit_low, 2, 1'b1, id);
+    send_owned(25, unit_high, 2, 1'b1, id);
+    send_foreign(26);
+    send_owned(41, unit_low, 0, 1'b1, id);
+    send_owned(57, power, 2, 1'b1, id);
+    send_owned(73, unit_high, 0, 1'b1, id);
+    send_foreign(74, 1);
+    send_owned(89, lim1, 0, 1'b1, id);
+    send_owned(105, unit_low, 0, 1'b1, id);
+    send_owned(121, unit_x, 0, 1'b1, id);
+    wait_results(4 * solve_cycles(lim1), "ratio");
+    res_mode = RES_IDLE;
+    apb_idle(10);
+    check_counts(0, 0, 8, 0, 0);
+    apb_check(ADDR_STATUS, 32'h204);
+  endtask
+
   longint watchdog_cycles = 2_000_000;
 
   initial begin
@@ -1558,6 +1668,8 @@ module gcal_tb;
       "limits": watchdog_cycles = 400_000;
       "halves": watchdog_cycles = 80_000;
       "odd": watchdog_cycles = 130_000;
+      "iteration": watchdog_cycles = 60_000;
+      "ratio": watchdog_cycles = 40_000;
       default: watchdog_cycles = 1000;
     endcase
     case (test_name)
@@ -1569,6 +1681,8 @@ module gcal_tb;
       "limits": test_limits();
       "halves": test_halves();
       "odd": test_odd();
+      "iteration": test_iteration();
+      "ratio": test_ratio();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     core_wait(20);
