@@ -56,7 +56,7 @@
     ],
     "inc": [],
     "data": [
-      "build/gcal_eco1/src/tests/cases"
+      "tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
