@@ -70,8 +70,12 @@ scheme = "static"
 from = ["copy_id"]
 reason = "copy number straps, tied at the chip level, never change while either clock runs"
 
-# SRAM power for the drop analysis: 3 mW each while accessed, the figure that serves every instance
+# SRAM power for the drop analysis, each SRAM counted once at the specification's figure
+# The kit's SRAM views already give each SRAM about 3.77 mW at this workload, clock-pin energy in every cycle
+# and leakage (power/instances.tsv of the sign-off run). Each entry takes that away and adds the
+# specification's 3 mW while accessed, so an SRAM counts as accessed in every cycle, an upper bound since the
+# specification gives 0.2 mW while idle.
 [power]
-macro_mw.fakeram_256x128 = 3.0
-macro_mw.fakeram7_64x256 = 3.0
-macro_mw.fakeram7_128x64 = 3.0
+macro_mw.fakeram_256x128 = -0.768
+macro_mw.fakeram7_64x256 = -0.774
+macro_mw.fakeram7_128x64 = -0.769

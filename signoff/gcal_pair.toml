@@ -24,9 +24,10 @@ sdc = ["constraints/gcal_pair_func.sdc"]
 name = "shift"
 sdc = ["constraints/gcal_pair_shift.sdc"]
 
-# hardened copy, written by the macro's own flow
+# hardened copy, written by the release-1.1 ECO of the macro, signed off by its own configuration
 [[macro]]
 name = "gcal"
+report = "build/signoff/gcal_eco1/report.json"
 lef = "$gcal_views/gcal.lef"
 gds = "$gcal_views/gcal.gds"
 lib = { slow = "$gcal_views/gcal_ss.lib", typical = "$gcal_views/gcal_tt.lib", fast = "$gcal_views/gcal_ff.lib" }
