@@ -9,7 +9,7 @@ ECO1_START := $(BUILD)/eco.odb
 
 .PHONY: eco1-sources eco1-synth eco1-netlist eco1-place eco1-route eco1-finish eco1-gds eco1-views eco1 eco1-early \
 	eco1-check-route eco1-check-floorplan eco1-check-liberty eco1-clock-report eco1-equivalence eco1-reset-x \
-	eco1-scan-shift
+	eco1-scan-shift eco1-image
 
 # patched sources
 # The frozen trees are copied and every patch of the ECO applied in name order. The copy is made again only
@@ -131,6 +131,17 @@ $(ECO1)/views/gcal.lef: $(ECO1)/views.stamp
 eco1-views: $(ECO1)/views/gcal.lef
 
 eco1: eco1-finish eco1-gds eco1-views
+
+# pictures: the routed release 1.1, and the ECO's new and spare cells over the start cells
+$(ECO1)/final.png: $(ECO1)/final.odb flow/route_image.tcl
+	QT_QPA_PLATFORM=offscreen GCAL_DEF=$(ECO1)/final.def GCAL_IMAGE=$@ openroad -exit -no_init flow/route_image.tcl \
+		> $(ECO1)/final_image.log 2>&1 || { tail -20 $(ECO1)/final_image.log; exit 1; }
+
+$(ECO1)/eco.png: $(ECO1)/final.odb flow/eco1/image.py
+	python3 flow/eco1/image.py --def $(ECO1)/final.def $(subst --lef ,--lef=,$(ECO1_LEFS)) \
+		--start $(ECO1_START:.odb=.def) --out $@
+
+eco1-image: $(ECO1)/final.png $(ECO1)/eco.png
 
 # hand-off views of release 1.1
 .PHONY: handoff

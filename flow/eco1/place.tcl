@@ -80,8 +80,14 @@ foreach inst $fresh {
 }
 
 # spread the spare groups over the logic band
-# The groups stand on a grid over the core, each point moved off the SRAMs and their halos to the nearest
-# free row, so that each later change finds a group within a short wire.
+# The groups stand on a grid over the logic band, below the SRAM row along the north edge, with points on the
+# middle SRAMs and their halos left out, so that each later change finds a group within a short wire.
+set band_top [$core yMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMax] >= [$core yMax] - round($floorplan(halo) * $dbu)} {
+        set band_top [expr {min($band_top, [[$inst getBBox] yMin] - round($floorplan(halo) * $dbu))}]
+    }
+}
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -107,13 +113,13 @@ set count [dict size $groups]
 set columns [expr {$count}]
 set points {}
 for {set density 1} {[llength $points] < $count} {incr density} {
-    set columns [expr {int(ceil(sqrt(2.0 * $count))) + $density}]
-    set rows [expr {int(ceil($columns / 2.0))}]
+    set columns [expr {int(ceil(sqrt(4.0 * $count))) + $density}]
+    set rows [expr {int(ceil($columns / 4.0))}]
     set points {}
     for {set row 0} {$row < $rows} {incr row} {
         for {set column 0} {$column < $columns} {incr column} {
             set x [expr {[$core xMin] + round(($column + 0.5) * [$core dx] / double($columns))}]
-            set y [expr {[$core yMin] + round(($row + 0.5) * [$core dy] / double($rows))}]
+            set y [expr {[$core yMin] + round(($row + 0.5) * ($band_top - [$core yMin]) / double($rows))}]
             if {![in_macro $x $y]} { lappend points [list $x $y] }
         }
     }
