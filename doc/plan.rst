@@ -956,9 +956,10 @@ The figures of the pipelines and of the sequencer timing are those of the RTL in
 the ``workload`` and ``limits`` runs named above. Both runs pass bit-exact.
 Every figure that depends on the SRAM timing or power is an estimate, because
 the SRAM Liberty views are typical only, and their power (clock-pin energy in
-every cycle and leakage, about 3.8 mW an SRAM) is not the specification's. The
-power analysis counts each SRAM once, at the specification's 3 mW while
-accessed, as if it were accessed in every cycle.
+every cycle and leakage, about 3.77 mW an SRAM) is not the specification's. The
+power analysis counts each SRAM once, at that view's figure, which lies above
+the specification's 3 mW while accessed and 0.2 mW while idle, so the power and
+the drop are upper bounds.
 
 The RTL differs from the plan in three points, none of which breaks a limit of
 the specification:

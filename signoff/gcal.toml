@@ -70,12 +70,8 @@ scheme = "static"
 from = ["copy_id"]
 reason = "copy number straps, tied at the chip level, never change while either clock runs"
 
-# SRAM power for the drop analysis, each SRAM counted once at the specification's figure
-# The kit's SRAM views already give each SRAM about 3.77 mW at this workload, clock-pin energy in every cycle
-# and leakage (power/instances.tsv of the sign-off run). Each entry takes that away and adds the
-# specification's 3 mW while accessed, so an SRAM counts as accessed in every cycle, an upper bound since the
-# specification gives 0.2 mW while idle.
-[power]
-macro_mw.fakeram_256x128 = -0.768
-macro_mw.fakeram7_64x256 = -0.774
-macro_mw.fakeram7_128x64 = -0.769
+# SRAM power for the drop analysis
+# Each SRAM counts once, at its Liberty view's power: clock-pin energy in every cycle and leakage, about
+# 3.77 mW at this workload. That lies above the specification's 3 mW while accessed and 0.2 mW while idle,
+# so the power and the drop are upper bounds of the specification's. The command adds a macro_mw figure to a
+# view's power and takes none at or below zero, so no entry can bring the count down to the specification's.

@@ -10,11 +10,9 @@ synth = "build/gcal_pair/synth/gcal_pair.v"
 def = "build/gcal_pair/final.def"
 gds = "build/gcal_pair/gcal_pair.gds"
 
-# each copy's power at the typical corner, from the macro's whole run signoff4 (207.3 mW)
-# It is stated here because a build without the macro's own sign-off report counts each copy as 0 mW, and
-# the static drop then passes on the strips' cells alone.
-[power]
-macro_mw.gcal = 207.3
+# Each copy's power is the hardened block's own, taken from the release-1.1 run's report named under
+# [[macro]] below (power_mw of the ECO's whole sign-off), so it follows that run without a figure here. A run without that report counts each copy at 0 mW, so
+# the pair's power and drop count only after the macro's whole run, the order that make signoff keeps.
 
 [[mode]]
 name = "func"
