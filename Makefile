@@ -140,7 +140,7 @@ check-function: eco1-sources
 
 check: check-model check-function place check-floorplan equivalence early finish check-route equivalence-final \
 	clock-report gds views reset-x scan-shift eco1-early eco1-route eco1-check-floorplan eco1 eco1-check-route \
-	eco1-equivalence eco1-reset-x eco1-scan-shift pair-early pair-layout pair-check-seam
+	eco1-equivalence eco1-reset-x eco1-scan-shift eco1-check-spares pair-early pair-layout pair-check-seam
 	@echo "check: every step passed"
 
 # full sign-off of every configuration and the project's own checks

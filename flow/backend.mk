@@ -124,7 +124,7 @@ HANDOFF_MODES := func shift
 
 define handoff_views
 rm -rf $(1)/handoff && mkdir -p $(1)/handoff
-cp $(1)/views/gcal.gds $(1)/views/gcal.lef $(1)/views/gcal.v $(1)/handoff/
+cp $(1)/views/gcal.gds $(1)/views/gcal.lef $(1)/views/gcal.v $(3) $(1)/handoff/
 for corner in $(VIEW_CORNERS); do \
 	cp $(1)/views/gcal_$$corner.lib $(1)/handoff/ && cp $(1)/final_$$corner.spef $(1)/handoff/gcal_$$corner.spef || exit 1; \
 done

@@ -143,10 +143,24 @@ $(ECO1)/eco.png: $(ECO1)/final.odb flow/eco1/image.py
 
 eco1-image: $(ECO1)/final.png $(ECO1)/eco.png
 
-# hand-off views of release 1.1
+# list of the spare cells, their groups and places
+# The page doc/spares.rst is generated from the routed layout and committed; eco1-check-spares fails when it
+# no longer equals the layout's list.
+$(ECO1)/spares.csv: $(ECO1)/final.odb flow/eco1/spares.py
+	python3 flow/eco1/spares.py --def $(ECO1)/final.def --csv $@ --rst $(ECO1)/spares.rst
+
+.PHONY: eco1-spares eco1-check-spares
+eco1-spares: $(ECO1)/spares.csv
+	cp $(ECO1)/spares.rst doc/spares.rst
+
+eco1-check-spares: $(ECO1)/final.odb flow/eco1/spares.py
+	python3 flow/eco1/spares.py --def $(ECO1)/final.def --csv $(ECO1)/spares.csv --rst $(ECO1)/spares.rst \
+		--check doc/spares.rst
+
+# hand-off views of release 1.1, with the list of spare cells
 .PHONY: handoff
-handoff: $(ECO1)/views/gcal.lef $(ECO1)/views/gcal.gds flow/handoff_sdc.tcl
-	$(call handoff_views,$(ECO1),release 1.1)
+handoff: $(ECO1)/views/gcal.lef $(ECO1)/views/gcal.gds flow/handoff_sdc.tcl $(ECO1)/spares.csv
+	$(call handoff_views,$(ECO1),release 1.1,$(ECO1)/spares.csv)
 
 # early sign-off of the ECO's placed database
 eco1-early: $(ECO1)/place.odb
@@ -155,7 +169,7 @@ eco1-early: $(ECO1)/place.odb
 # own checks of the ECO
 # Each runs the frozen design's check on the ECO's database, views or sources.
 ECO1_CHECKS := eco1-check-route eco1-check-floorplan eco1-check-liberty eco1-clock-report eco1-equivalence \
-	eco1-reset-x eco1-scan-shift
+	eco1-reset-x eco1-scan-shift eco1-check-spares
 
 eco1-check-route: $(ECO1)/final.odb
 	python3 flow/check_route.py $(ECO1)/reports/finish.rpt signoff/pending

@@ -134,7 +134,19 @@ close $list
 # add the new registers and gates
 # Registers keep their names from the patched netlist and take their scan twins, as in the frozen flow.
 set twins [dict create {*}$scan(swap)]
-set scan_enable [[$block findBTerm scan_en] getNet]
+# A new register's scan enable joins the net that feeds its clock sibling's, a start scan register of the same
+# clock, behind the port buffer and the enable's tree, so that no new pin loads the scan_en port itself.
+set scan_enable [dict create]
+foreach clock $eco1_clocks {
+    lassign $clock name sibling source
+    set sibling_inst [$block findInst $sibling]
+    if {$sibling_inst eq "NULL"} { error "netlist: no clock sibling $sibling for $name" }
+    set se [$sibling_inst findITerm SE]
+    if {$se eq "NULL" || [$se getNet] eq "NULL"} { error "netlist: clock sibling $sibling of $name has no scan enable" }
+    set se_net [$se getNet]
+    if {[$se_net getBTerms] ne ""} { error "netlist: the scan enable of $sibling is the port net [$se_net getName]" }
+    dict set scan_enable $name $se_net
+}
 set added {}
 foreach cell $eco1_cells {
     lassign $cell name master_name
@@ -147,7 +159,10 @@ foreach cell $eco1_cells {
     set master [$db findMaster $master_name]
     if {$master eq "NULL"} { error "netlist: no cell $master_name" }
     set inst [odb::dbInst_create $block $master $name]
-    if {$name in $eco1_registers} { [$inst findITerm SE] connect $scan_enable }
+    if {$name in $eco1_registers} {
+        if {![dict exists $scan_enable $name]} { error "netlist: new register $name has no clock sibling" }
+        [$inst findITerm SE] connect [dict get $scan_enable $name]
+    }
     lappend added $name
 }
 foreach connection $eco1_pins {
