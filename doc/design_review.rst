@@ -248,3 +248,126 @@ DR-19 and DR-20 come from a review of the first routed layouts and their sign-of
      - ``pair5`` and its DRC seeds, ``signoff4`` and its DRC seeds
        (``runs/pair.rst``). Eight seeds reached 28 of the 36 seam windows, all
        clean; the other eight are listed there as never checked
+
+Release 1.0 review
+------------------
+
+DR-21 to DR-23 come from a reading of release 1.0 and its sign-off records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 32 28
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covering test or run
+   * - DR-21
+     - The power figure counted every SRAM twice. Of the 207.3 mW of
+       ``release1``, 75.7 mW came from the SRAMs' Liberty views (clock-pin
+       energy in every cycle and leakage) and another 60 mW from the
+       configuration's 3 mW for each SRAM, added on top. The documents said
+       that the views give no power
+     - The configuration's 3 mW is gone from both macro configurations, so
+       each SRAM counts once, at its view's 3.77 mW, an upper bound of the
+       specification's 3 mW while accessed. The command takes no figure that
+       would bring a view's power down (``macro_mw`` must be above zero), so
+       the power at the specification's figure is computed from the same
+       run's instance powers and given beside it. The drop, the record and the
+       README were renewed
+     - Sign-off power and drop of ``gcal_s5`` and ``gcal_eco1``
+       (``runs/eco1.rst``, ``runs/release.rst``)
+   * - DR-22
+     - Survivor 91 makes an iteration of X alone 1,052 cycles instead of the
+       specification's 1,048, and no test held that figure
+     - The ``iteration`` run times two channels that differ by one iteration
+       of X alone, from the ports, and fails on any count but 1,048
+     - Mutant 91 caught in ``mutA`` and ``mut5``; the check failed with the
+       expected count set to 1,052 (``bad3``)
+   * - DR-23
+     - Power-of-two denominators and a ``RATIO`` that changes between channels
+       were tested in the pair's bench only, so the handed-over block's own
+       coverage and mutants did not stand for them
+     - The ``ratio`` run of the macro's bench solves eight generated channels
+       back to back with ``RATIO`` written while the channel ahead solves, and
+       a channel whose rounding rests on the sticky bit of a power-of-two
+       denominator
+     - ``ratio`` in ``mut5``; failed on three altered result words (``bad4``)
+
+Release 1.1 review
+------------------
+
+The LIMIT event of release 1.1 and its ECO were reviewed like the plan, from
+the requirements, the plan and the change alone. ER-1 to ER-7 are its faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 32 28
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covering test or run
+   * - ER-1
+     - If LIMIT stepped on the result chain's take-over of a channel, about 500
+       cycles before the status word leaves, a channel held back by
+       ``res_in_valid`` would count LIMIT but not SOLVED, and a core reset in
+       between would leave ``STATUS[4]`` set for a word that never left
+       (medium)
+     - LIMIT steps on the same enable as SOLVED, qualified by the converged
+       bits of the copy's own word register
+     - ``regs`` of the macro (bits 2 and 4 of ``STATUS`` never differ while a
+       status word leaves) and of the pair (copy 0's count stays while its
+       results are held)
+   * - ER-2
+     - A new counter on a gated ``core_clk`` leaf would miss the step of a
+       channel that ends while the update and load clocks are stopped
+       (medium)
+     - Each new register takes the clock net of a start register on the same
+       clock net of the patched netlist; ``u_count_limit`` joins the ungated
+       leaf of ``u_count_overrun``
+     - The ECO's netlist report, and the sign-off equivalence, which compares
+       every register's clock (``eco1a``)
+   * - ER-3
+     - Spare flops off the chains break the rule that every flop outside the
+       reset synchronizers is on a chain, and spare cells serve no function
+       (medium)
+     - The ECO requirement asks for spare cells, so they stay. The plan states
+       both exceptions ("ECOs and spare cells"), and the floorplan check takes
+       ``spare_*`` off the chain count by name
+     - ``eco1-check-floorplan``, which fails without the exception
+   * - ER-4
+     - The fifth counter's Gray bits form a crossing that the 1.0
+       configuration does not list (low)
+     - ``signoff/gcal_eco1.toml`` lists ``u_regs.u_count_limit.gray_q`` with
+       the other counters, under the same one-period bound
+     - Sign-off crossings of ``eco1a``
+   * - ER-5
+     - SOLVED and LIMIT of one channel cross in different synchronizers, so a
+       read can see one without the other (low)
+     - The interface states that they can appear one ``apb_clk`` cycle apart,
+       in either order
+     - None. In simulation both bits always arrive in the same cycle, as
+       ``regs`` checks, so the one-cycle split is stated, not tested
+   * - ER-6
+     - The name LIMIT is also the symbol of the latched iteration limit (low)
+     - None. The requirement names the event LIMIT; the interface calls it the
+       LIMIT event and the register ``COUNT_LIMIT``, and a polarization that
+       converges at the limit is not counted
+     - ``limits`` and ``ratio`` counts against the expected converged flags
+   * - ER-7
+     - The change gave the utilization as 66%, the floorplan's start; the
+       routed 1.0 macro is at 69.7% of the core (low)
+     - The ECO's record gives the area and utilization before and after
+     - ``runs/eco1.rst``: 69.7% before, 69.9% after
+
+The review also worked these cases, which held, each with its covering run:
+all four combinations of the converged flags (``ratio``, ``iteration``), no
+count for forwarded status words (pair ``regs``), wrap from 255 to 0 with the
+sticky bit and ``irq`` (``wrap``), a clear in the same cycle as the event and a
+read while the count steps (``regs``), a core reset alone, an APB reset alone
+and both together (``resets``, ``regs``), the register map at 0x030, 0x034 and
+``IRQ_ENABLE`` 31 and 32 (``regs``, ``errors``), the new clock loads against
+insertion and skew (``eco1-clock-report``), the chain order of the new
+synchronizers (``eco1-check-floorplan``, ``eco1-scan-shift``) and the area and
+cell budgets (``runs/eco1.rst``).

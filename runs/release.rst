@@ -158,3 +158,35 @@ Not run or still open
   are estimates. The SRAMs have no layout in the GDS.
 * The reset and scan checks run the placed netlist and the RTL without delays; no gate-level simulation with
   timing was run.
+
+Release 1.1 candidate (not released)
+====================================
+
+Run ``release11`` cloned commit b705ed3 afresh and ran ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``. It
+rebuilt release 1.0, the ECO and the pair on the ECO's views, and wrote the figures of ``runs/signoff.csv``.
+It ended::
+
+    gcal: SIGNOFF PASS gcal: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    gcal_eco1: SIGNOFF PASS gcal_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    gcal_pair: SIGNOFF FAIL gcal_pair (not signed off): 26 passed; failed: electrical; open: slack
+    every own check: PASS (release 1.0's seven, the ECO's seven, the pair's flat timing and seam)
+    signoff: FAIL
+
+Figures of ``release11``: macro power 147.28 mW (release 1.0 database) and 147.3 mW (ECO), each SRAM counted
+once at its Liberty view's power; setup +28.1 / +28.0 ps, hold +7.6 / +6.7 ps; pair power 295.3 mW.
+
+``release1`` counted each SRAM twice: its 207.3 mW held 60 mW of configuration entries (3 mW for each of the
+20 SRAMs) on top of the 75.7 mW that the SRAMs' Liberty views already give, so the figure was 60.0 mW high.
+
+The pair failed ``electrical``: the slew on ``u_copy0/scan_en`` and ``u_copy1/scan_en`` was 0.64 ns against
+0.28 ns at SS (0.55 and 0.52 ns at TT and FF). The ECO had joined the 34 new registers' SE pins to the bare
+``scan_en`` port net, ahead of the port buffer, which the macro's own sign-off (its port driven by the SDC's
+driving cell) passes. Commit 72c488e joins each new register's SE to its clock sibling's net instead. That
+ECO was rebuilt through finish, GDS and views (flow slack +13.3 / +13.5 ps at SS, +127.2 / +3.6 ps at FF,
+98,788 cells), but no sign-off run, own check or ``--release`` run has been made on it yet, and
+``signoff run signoff/gcal_eco1.toml --release`` was not run to its end on any build. Release 1.1 is
+therefore not released; the next step is ``make signoff`` from a clean checkout of the current main, then
+the ``--release`` run of ``gcal_eco1``.
+
+The CI dry run of b705ed3 from a fresh clone with an empty HOME passed ``make check`` in 18 minutes 43
+seconds (ECO through detailed routing, lock, design, bench and mutants of ``gcal_eco1`` included).
