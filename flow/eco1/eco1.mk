@@ -149,13 +149,19 @@ eco1-image: $(ECO1)/final.png $(ECO1)/eco.png
 $(ECO1)/spares.csv: $(ECO1)/final.odb flow/eco1/spares.py
 	python3 flow/eco1/spares.py --def $(ECO1)/final.def --csv $@ --rst $(ECO1)/spares.rst
 
-.PHONY: eco1-spares eco1-check-spares
+.PHONY: eco1-spares eco1-check-spares eco1-net-changes
 eco1-spares: $(ECO1)/spares.csv
 	cp $(ECO1)/spares.rst doc/spares.rst
 
 eco1-check-spares: $(ECO1)/final.odb flow/eco1/spares.py
 	python3 flow/eco1/spares.py --def $(ECO1)/final.def --csv $(ECO1)/spares.csv --rst $(ECO1)/spares.rst \
 		--check doc/spares.rst
+
+# nets that the ECO changed: new, removed, touched, and start nets that the router redrew (runs/eco1.rst)
+eco1-net-changes: $(ECO1)/final.odb flow/eco1/net_changes.py
+	python3 flow/eco1/net_changes.py $(ECO1_START:.odb=.def) $(ECO1)/final.def --list $(ECO1)/reports/redrawn_nets.txt \
+		> $(ECO1)/reports/net_changes.txt || { cat $(ECO1)/reports/net_changes.txt; exit 1; }
+	cat $(ECO1)/reports/net_changes.txt
 
 # hand-off views of release 1.1, with the list of spare cells
 .PHONY: handoff
