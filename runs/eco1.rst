@@ -6,12 +6,11 @@ as an ECO on the routed release-1.0 database. The RTL and testbench changes are 
 ``make eco1`` applies them to a copy of the sources and runs the ECO's stages (``flow/eco1/``). The frozen
 flow is unchanged, so ``make finish`` still rebuilds the 1.0 database.
 
-The tables below come from the runs ``eco1a`` and ``eco1b``, before two later changes: the spare groups
-moved into the logic band, and (commit 72c488e) each new register's scan enable joined its clock sibling's
-net in place of the bare ``scan_en`` port net, after the pair's sign-off in ``release11`` failed on that
-port's slew. The ECO after both changes routes with 98,788 cells, 523 changed nets and flow slack
-+13.3 / +13.5 ps at SS and +127.2 / +3.6 ps at FF (working build of 72c488e, no sign-off run yet); its
-figures are renewed here only once a sign-off run has been made on it.
+The figures below come from run ``release12``, in which ``make signoff`` rebuilt release 1.0 and the ECO
+from a clean checkout of commit d3f4a9b and signed both off (``release.rst``). The earlier runs ``eco1a``,
+``eco1b`` and ``eco1_bad`` shaped the method and are listed at the end. Since them, the spare groups moved
+into the logic band, and (commit 72c488e) each new register's scan enable joined its clock sibling's net in
+place of the bare ``scan_en`` port net, after the pair's sign-off in ``release11`` failed on that port's slew.
 
 Method
 ------
@@ -34,7 +33,7 @@ routing session, which makes the router remove and redo their wires, routes them
 broke with new cells and changed nets alone. The frozen finish script then fills the rows, checks the rules
 and writes the database, the netlist and the parasitics.
 
-.. list-table:: The ECO on the 1.0 database (run ``eco1b``)
+.. list-table:: The ECO on the 1.0 database (run ``release12``)
    :header-rows: 1
 
    * - item
@@ -43,70 +42,90 @@ and writes the database, the netlist and the parasitics.
      - 107
    * - cells added from the patch's cones
      - 302 (268 gates, 34 registers)
-   * - hold buffers added by the repair
-     - 3
+   * - cells added by the repair
+     - 0 (the routed change met the flow constraints, so the repair had nothing to do)
    * - spare cells
      - 533 in 41 groups
    * - start cells moved or resized
      - 0
-   * - changed nets routed again
-     - 520 (sign-off counts 875 rerouted nets, which include the fill's supply connections)
+   * - nets whose connections changed
+     - 527: 344 new and 183 start nets, of which the route stage touched 523 signal nets and the router took
+       the 4 clock leaves that gained sinks with them; 107 nets left with the removed cells
+   * - start nets redrawn with the same connections
+     - 398, which the router ripped up and routed again beside the changed wires (the sign-off's
+       ``nets_rerouted`` of 1,031 counts these with the new, changed and removed nets)
    * - standard cells
-     - 98,060 before, 98,791 after
+     - 98,060 before, 98,788 after
    * - standard-cell area
-     - 14,467.4 um2 before, 14,555.4 um2 after
+     - 14,467.4 um2 before, 14,555.2 um2 after
    * - utilization of the core (cells and SRAMs)
      - 69.7% before, 69.9% after
    * - new cells' distance from their seeds
-     - at most 13.3 um
+     - at most 12.62 um
+
+The net counts come from ``make eco1-net-changes``, which compares the nets of the start DEF with the final
+DEF.
 
 The clock leaves came from the cones' sibling registers: ``u_count_limit`` joins
 ``clknet_leaf_39_core_clk`` with ``u_count_overrun``, an ungated leaf of ``core_clk``, and the APB-side
 registers join the leaves of their siblings (24 on ``clknet_leaf_5_apb_clk`` with ``u_sync_count`` and
-``last_gray_q``, ``irq_enable_q[4]`` on ``clknet_leaf_3_apb_clk`` and ``status_q[4]`` on
-``clknet_leaf_6_apb_clk``). The new core registers follow ``u_regs.u_count_malformed.gray_q[2]`` in chain 7 (911 flops),
-and the APB registers follow ``u_regs.last_gray_q[8]`` in chain 16 (235 flops).
+``last_gray_q``, which doubles that leaf's 24 sinks, ``irq_enable_q[4]`` on ``clknet_leaf_3_apb_clk`` and
+``status_q[4]`` on ``clknet_leaf_6_apb_clk``). The 8 new core registers stand in chain 7 ahead of
+``u_regs.u_count_malformed.gray_q[1]`` (911 flops, 903 before) and the 26 new APB registers in chain 16
+ahead of ``u_regs.u_sync_cfg_ack.meta_q`` (235 flops, 209 before), each synchronizer's first stage just
+ahead of its second; the scan shift check of the ECO passed through all 17 chains. Each new register's scan
+enable joins the net of its clock sibling's.
 
 Timing
 ------
 
-Routed first, the new counter's increment missed at SS, and one repair pass of new cells closed it::
+Routed, the change met the flow constraints at once, so the repair added nothing::
 
-    route_routed: ss setup WNS -19.4 ps TNS -30.0 ps, hold WNS 13.3 ps TNS 0.0 ps
-    route_repaired: ss setup WNS 8.3 ps TNS 0.0 ps, hold WNS 13.3 ps TNS 0.0 ps
-    route_repaired: ff setup WNS 127.3 ps TNS 0.0 ps, hold WNS 6.2 ps TNS 0.0 ps
+    route_routed: ss setup WNS 13.3 ps TNS 0.0 ps, hold WNS 13.5 ps TNS 0.0 ps
+    route_routed: ff setup WNS 127.2 ps TNS 0.0 ps, hold WNS 3.6 ps TNS 0.0 ps
+    route: no violations of the flow constraints
+    route: no hold violations in scan shift
+    finish: ss setup WNS 13.3 ps TNS 0.0 ps, hold WNS 13.5 ps TNS 0.0 ps
+    finish: ff setup WNS 127.2 ps TNS 0.0 ps, hold WNS 3.6 ps TNS 0.0 ps
 
-The worst path of the flow constraints is now the Gray counter of ``u_count_limit``, from ``gray_q[7]`` back
-to ``gray_q[6]`` through the increment (685 ps of logic, +8.3 ps at SS). It has the same structure as the four
-counters of 1.0.
+The hold margin of the ECO's repair is 3 ps, so the 3.6 ps at FF stood. In sign-off the worst hold path is
+the same, ``u_regs.u_sync_count.meta_q[5]`` to the scan input of ``sync_q[5]`` on ``apb_clk`` at FF
+(+3.7 ps), whose capture flop sits on the leaf that took 24 new registers. In release 1.0 the worst hold was
++7.6 ps.
 
-.. list-table:: Before and after, flow constraints from the finish stage and sign-off figures
+.. list-table:: Before and after, flow constraints from the finish stage and sign-off figures (``release12``)
    :header-rows: 1
 
    * - figure
-     - release 1.0 (``release1``)
-     - release 1.1 (``eco1b``, ``eco1a``)
+     - release 1.0
+     - release 1.1
    * - flow setup WNS at SS / FF
      - +13.4 / +127.3 ps
-     - +8.3 / +127.3 ps
+     - +13.3 / +127.2 ps
    * - flow hold WNS at SS / FF
      - +13.3 / +6.9 ps
-     - +13.3 / +6.2 ps
+     - +13.5 / +3.6 ps
    * - sign-off setup and hold slack
      - +28.1 / +7.6 ps
-     - +28.1 / +6.4 ps
+     - +27.7 / +3.7 ps
+   * - sign-off power at TT (each SRAM once)
+     - 147.28 mW
+     - 147.30 mW
    * - clock sinks of ``core_clk``
      - 14,467
      - 14,475
    * - insertion and skew at SS
      - 289.3 / 44.2 ps
-     - 289.5 / 44.2 ps
+     - 289.6 / 44.2 ps
    * - insertion and skew at TT
      - 212.2 / 33.6 ps
      - 212.4 / 33.6 ps
    * - insertion and skew at FF
      - 169.0 / 27.9 ps
-     - 170.1 / 28.9 ps
+     - 170.8 / 29.5 ps
+   * - Liberty views against extracted timing, worst at SS / TT / FF
+     - +2.62 / +1.49 / +1.04%
+     - +2.61 / +1.47 / +1.05%
 
 Insertion and skew stay within the specification's 380 ps and 60 ps at every corner (``eco1-clock-report``).
 
@@ -115,19 +134,22 @@ Frozen check
 
 ``signoff/gcal_eco1.toml`` holds the ports, pin shapes and order, the outline and the placement of every
 start cell, with the 107 removed cells listed under ``except``. Its goals hold the moved cells at 0 and the
-added cells, spares apart, at most 332, the patch's 302 cells and a tenth for repair. In ``eco1a``::
+added cells, spares apart, at most 332, the patch's 302 cells and a tenth for repair. In ``release12``::
 
-    PASS  frozen       6 of 6 items passed, 236 s
+    PASS  frozen       6 of 6 items passed, 329 s
+            note: placement: frozen.except allows 107 changes
             pass ports: 0 changes
             pass pins: 0 changes
             pass pin_order: 0 changes
             pass outline: 0 changes
             pass placement: 0 changes
             pass listed: 0 frozen.except names that match no change
-    figures: cells_added=797 cells_removed=107 cells_resized=0 cells_moved=0 nets_rerouted=875
+    figures: cells_added=794 cells_removed=107 cells_resized=0 cells_moved=0 nets_rerouted=1031
+    PASS  goals        5 of 5 items passed
+            cells_moved 0 (at most 0), eco_cells_added 302 (at most 332)
 
-The command counted 797 added cells where 838 were placed, one a spare group fewer, which matches the 41
-tie-high spares, the only added cells on no net. The goal therefore takes 492 spares off the count.
+The command counts 794 added cells where 835 were placed: the 41 tie-high spares, the only added cells on no
+net, are not counted. The goal therefore takes the other 492 spares off the count.
 
 Checks seen to fail
 -------------------
@@ -161,3 +183,6 @@ Runs
   patched RTL all passed.
 ``eco1_bad``
   The fault above, for the equivalence check.
+``release12``
+  Clean checkout of d3f4a9b, ``make signoff``: the ECO with both later changes, signed off (SIGNOFF PASS,
+  frozen and goals included) with all eight of the ECO's own checks passing; the figures above.

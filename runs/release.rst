@@ -159,8 +159,8 @@ Not run or still open
 * The reset and scan checks run the placed netlist and the RTL without delays; no gate-level simulation with
   timing was run.
 
-Release 1.1 candidate (not released)
-====================================
+A release-1.1 candidate: run ``release11``
+==========================================
 
 Run ``release11`` cloned commit b705ed3 afresh and ran ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``. It
 rebuilt release 1.0, the ECO and the pair on the ECO's views, and wrote the figures of ``runs/signoff.csv``.
@@ -184,9 +184,156 @@ The pair failed ``electrical``: the slew on ``u_copy0/scan_en`` and ``u_copy1/sc
 driving cell) passes. Commit 72c488e joins each new register's SE to its clock sibling's net instead. That
 ECO was rebuilt through finish, GDS and views (flow slack +13.3 / +13.5 ps at SS, +127.2 / +3.6 ps at FF,
 98,788 cells), but no sign-off run, own check or ``--release`` run has been made on it yet, and
-``signoff run signoff/gcal_eco1.toml --release`` was not run to its end on any build. Release 1.1 is
-therefore not released; the next step is ``make signoff`` from a clean checkout of the current main, then
-the ``--release`` run of ``gcal_eco1``.
+``signoff run signoff/gcal_eco1.toml --release`` was not run to its end on any build. That candidate
+was therefore not released; ``release12`` below is the release.
 
 The CI dry run of b705ed3 from a fresh clone with an empty HOME passed ``make check`` in 18 minutes 43
 seconds (ECO through detailed routing, lock, design, bench and mutants of ``gcal_eco1`` included).
+
+Release 1.1
+===========
+
+Release 1.1 is commit d3f4a9b. Run ``release12`` cloned it afresh, linked ``build/`` to an empty folder and ran
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` with an empty ``HOME``. It rebuilt release 1.0 from the RTL to
+GDS, the ECO of release 1.1 on it, the release-1.1 hand-off folder and the pair on the 1.1 views, ran the
+sign-off command on each and then every own check, and ended with::
+
+    signoff: summary
+    gcal: SIGNOFF PASS gcal: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    gcal_eco1: SIGNOFF PASS gcal_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    gcal_pair: SIGNOFF OPEN gcal_pair (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt, goals, faults, record
+    check-route: PASS
+    check-floorplan: PASS
+    check-liberty: PASS
+    clock-report: PASS
+    equivalence-final: PASS
+    reset-x: PASS
+    scan-shift: PASS
+    eco1-check-route: PASS
+    eco1-check-floorplan: PASS
+    eco1-check-liberty: PASS
+    eco1-clock-report: PASS
+    eco1-equivalence: PASS
+    eco1-reset-x: PASS
+    eco1-scan-shift: PASS
+    eco1-check-spares: PASS
+    pair-flat-timing: PASS
+    pair-check-seam: PASS
+    signoff: every sign-off verdict and own check as required
+
+``record`` is not applicable because ``--record`` wrote the figures; ``runs/signoff.csv`` is that record. The
+whole make took 97 minutes on the machine alone.
+
+.. list-table:: Stages of ``release12``
+   :header-rows: 1
+
+   * - stage
+     - time
+   * - release 1.0: synthesis to views
+     - 5 min 30 s
+   * - ECO: patch, synthesis, cones, netlist, place, route, finish, GDS, views, spares and hand-off folder
+     - 2 min 45 s
+   * - pair: synthesis, layout and GDS
+     - 20 s
+   * - sign-off of ``gcal`` (eight jobs)
+     - 32 min
+   * - sign-off of ``gcal_eco1`` (eight jobs)
+     - 28 min
+   * - sign-off of ``gcal_pair`` (eight jobs)
+     - 23 min
+   * - own checks of both releases and the pair
+     - 5 min
+
+Release 1.1
+-----------
+
+The sign-off of ``gcal_eco1`` passed every check, frozen and goals included::
+
+    PASS  frozen       6 of 6 items passed, 329 s
+    PASS  goals        5 of 5 items passed, 0 s
+    figures: bench_iteration_cycles=1052 bench_channel_overhead_cycles=164 bench_x_alone_iteration_cycles=1048
+             synth_cells=86146 die_area_um2=57868 core_area_um2=56770 cell_area_um2=14555 wire_length_um=7.4431e+05
+             power_mw=147.3 period_ns=0.7407 setup_slack_ns=0.027695 hold_slack_ns=0.003729 timed_endpoints=64128
+             exceptions=24 excepted_endpoints=412 max_delays_ns=0.7407 solve_128_cycles=1.3482e+05 eco_cells_added=302
+    SIGNOFF PASS gcal_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``signoff run signoff/gcal_eco1.toml --release`` on the same build (eight jobs, 27 minutes, started when the
+make had ended) ended in the same way, with the record check comparing the figures just written::
+
+    PASS  frozen       6 of 6 items passed, 295 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS gcal_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Power and drop: 147.3 mW at TT with the workload's activity, 71.6 mW of it in standard cells and 75.7 mW in
+the 20 SRAMs at their Liberty views (``power/instances.tsv`` of the run); static drop 0.38% on VDD and 0.46% on
+VSS. Each SRAM counts once, at 3.77 mW, above the specification's 3 mW while accessed, so both are upper bounds.
+With every SRAM at 3 mW on every cycle the macro would draw 131.6 mW.
+
+The ECO itself, its counts, timing and clock before and after, and its frozen check are in ``eco1.rst``.
+
+Release 1.0 in the same run
+---------------------------
+
+``gcal`` gave the figures of ``release11`` again (setup +28.1 ps, hold +7.6 ps, power 147.28 mW, drop 0.38%
+and 0.46%), and every own check of 1.0 passed with the figures of ``release1``. ``make handoff-1.0`` on the
+same build wrote the 1.0 views; their netlist, LEF, Liberty views at SS, TT and FF, parasitics and both SDC
+files have the sizes and SHA-256 sums of ``release1``'s manifest above. The GDS has the same size and another
+sum; the merge writes time stamps into it, and its contents were not compared further. Release 1.0 thus still
+builds from release 1.1's commit with ``make finish gds views handoff-1.0``.
+
+The pair
+--------
+
+The pair, built on the 1.1 views, passed every check but its port budgets, the open item of
+``signoff/pending``::
+
+    OPEN  slack        27 of 36 items passed
+            fail output_setup/func/SS: -0.3412 ns (at least 0), u_copy1/res_out_data[86] to res_out_data[86]
+            fail hold/func/SS: -0.30296 ns (at least 0), vis_in_data[118] to u_copy0/vis_in_data[118]
+    PASS  electrical   13 of 13 items passed
+    SIGNOFF OPEN gcal_pair (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt, goals, faults, record
+
+``electrical``, which failed in ``release11`` on the copies' ``scan_en`` slew, passed: no pin over its
+limit at any corner, worst slew 0.243 ns at SS. The pair drew 295.3 mW (each copy at 147.3 mW) and dropped
+0.33% on VDD and 0.35% on VSS in its grid. Flat timing of both copies::
+
+    flat: ss setup WNS 7.9 ps, hold WNS 13.5 ps over the whole pair
+    flat: tt setup WNS 85.3 ps, hold WNS 10.0 ps over the whole pair
+    flat: ff setup WNS 128.9 ps, hold WNS 3.6 ps over the whole pair
+
+and the seam check passed: 64 of 64 straps meet their twins and 275 of 275 stream outputs meet their inputs.
+The pair is therefore not part of the signed-off release.
+
+Hand-off views of release 1.1
+-----------------------------
+
+``make handoff`` wrote ``build/gcal_eco1/handoff`` with this manifest::
+
+    # gcal release 1.1 hand-off views, written by make
+    # commit d3f4a9b3d98338b03008b9c54d6c46caac597fa4
+    gcal.gds 164803824 ae627ac7ea38bd8b1281401d19a666f0057b01e44b6f98b61161c2a5cffa8352
+    gcal.lef 114533 6e6e3f572789ce02e8d0be2654b24be800a60d031899ed64f05b725cfcccf347
+    gcal.v 12385436 6157124b5b13c1436880b701277473454a66ab5a4ee698eafcb1c8b3902ecff9
+    gcal_ff.lib 1737105 66b13cec08ad62d5be92f8f515491a1e7c7cfa964597ec3a82d2e44c6d49897a
+    gcal_ff.spef 125971645 263ca70b13fee89ad241a89f5057757bfe214f6e0544d47eb258f203a8856b79
+    gcal_func.sdc 300858 c3216d7a0615c5f6b47ac12921e8422103b3a77313ce80f8ea6c4a0c666fa77a
+    gcal_shift.sdc 310750 be2453174ca11ba88f85620baa1e101f3e596bbf98850ed13b20476717f419e1
+    gcal_ss.lib 1800924 644b964662aed9a6686a41e9c57388a2b42ea4a60e48307ead7328da359a92bd
+    gcal_ss.spef 125971645 263ca70b13fee89ad241a89f5057757bfe214f6e0544d47eb258f203a8856b79
+    gcal_tt.lib 1772957 cc94fd05f355dd8c38c44bdf038d00bd165f7b81358b7690f02d9afa0e533fc4
+    gcal_tt.spef 125971645 263ca70b13fee89ad241a89f5057757bfe214f6e0544d47eb258f203a8856b79
+    spares.csv 29627 1f7137d1773baa592dac051a658a8bb3fed72235707ddbd7256494af2805f1ad
+
+The LEF equals release 1.0's, since the ports, pins, outline and blockages did not change.
+
+Not run or still open
+---------------------
+
+* The pair is not signed off, for the reason in ``signoff/pending``; flat timing stands in.
+* Hold at FF has 3.7 ps to spare in the block (3.6 ps flat in the pair), against 7.6 ps in release 1.0
+  (``eco1.rst``).
+* The router redrew 398 start nets whose connections the ECO did not change (``eco1.rst``).
+* DRC ran on a fifth of each die's 10 um windows, as the command draws them.
+* The SRAM views are typical only, so the slack through SRAM arcs, the drops and the power are estimates.
+* The ECO's rebuild was not compared byte for byte with an earlier build of the same commit.

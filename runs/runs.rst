@@ -263,7 +263,49 @@ fill; the 20 SRAMs add 25,111.2 um2.
      - 0 (DRC and LVS pass at both levels)
      - 98,060
      - 14,467
+   * - ``eco1a``
+     - working build
+     - release-1.1 ECO on the routed 1.0 database, sign-off of its layout groups: all pass (goals need the bench)
+     - +28.1
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 98,791
+     - 14,555
+   * - ``eco1b``
+     - working build
+     - the same ECO with its first two fixes; the ECO's own checks pass
+     - +8.3 (flow)
+     - 0
+     - +6.2 (flow, FF)
+     - 0
+     - 0
+     - 98,791
+     - 14,555
+   * - ``release11``
+     - b705ed3
+     - clean checkout, ``make signoff`` of 1.0, the ECO and the pair: gcal and gcal_eco1 PASS, pair FAIL on the
+       copies' ``scan_en`` slew (fixed in 72c488e) and open on its port budgets; each SRAM counted once
+     - +28.0 (ECO)
+     - 0
+     - +6.7 (ECO)
+     - 0
+     - 0 (DRC and LVS pass)
+     - 98,791
+     - 14,555
+   * - ``release12``
+     - d3f4a9b
+     - clean checkout, ``make signoff``: release 1.0 and release 1.1 PASS, pair OPEN on its port budgets alone,
+       every own check passes; ``signoff run signoff/gcal_eco1.toml --release`` on the same build: SIGNOFF PASS
+     - +27.7 (pair ports -341.2; flat +7.9)
+     - 0
+     - +3.7 (pair ports -303.0; flat +3.6)
+     - 0
+     - 0 (DRC and LVS pass at both levels)
+     - 98,788
+     - 14,555
 
 Records: ``lanes.rst``, ``place.rst``, ``bench.rst``, ``route.rst``, ``signoff.rst``, ``ir.rst``, ``pair.rst``,
-``liberty.rst``, ``release.rst``. ``signoff.csv`` is written by the sign-off command's ``--record`` option, last by the runs
-``signoff4`` and ``pair5``.
+``liberty.rst``, ``release.rst``, ``eco1.rst``. ``signoff.csv`` is written by the sign-off command's ``--record``
+option, last by ``release12``.

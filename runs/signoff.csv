@@ -19,31 +19,31 @@ gcal,wire_length_um,742001
 gcal_eco1,bench_channel_overhead_cycles,164
 gcal_eco1,bench_iteration_cycles,1052
 gcal_eco1,bench_x_alone_iteration_cycles,1048
-gcal_eco1,cell_area_um2,14555.4
+gcal_eco1,cell_area_um2,14555.2
 gcal_eco1,core_area_um2,56770.4
 gcal_eco1,die_area_um2,57868
-gcal_eco1,eco_cells_added,305
+gcal_eco1,eco_cells_added,302
 gcal_eco1,excepted_endpoints,412
 gcal_eco1,exceptions,24
-gcal_eco1,hold_slack_ns,0.006652
+gcal_eco1,hold_slack_ns,0.003729
 gcal_eco1,max_delays_ns,0.7407
 gcal_eco1,period_ns,0.7407
-gcal_eco1,power_mw,147.3
-gcal_eco1,setup_slack_ns,0.028041
+gcal_eco1,power_mw,147.301
+gcal_eco1,setup_slack_ns,0.027695
 gcal_eco1,solve_128_cycles,134820
 gcal_eco1,synth_cells,86146
 gcal_eco1,timed_endpoints,64128
-gcal_eco1,wire_length_um,745296
+gcal_eco1,wire_length_um,744307
 gcal_pair,cell_area_um2,124.047
 gcal_pair,core_area_um2,127483
 gcal_pair,die_area_um2,127483
 gcal_pair,excepted_endpoints,152
 gcal_pair,exceptions,12
-gcal_pair,hold_slack_ns,-0.303487
+gcal_pair,hold_slack_ns,-0.302959
 gcal_pair,max_delays_ns,0.7407
 gcal_pair,period_ns,0.7407
-gcal_pair,power_mw,295.331
-gcal_pair,setup_slack_ns,-0.340493
+gcal_pair,power_mw,295.333
+gcal_pair,setup_slack_ns,-0.341197
 gcal_pair,synth_cells,40
 gcal_pair,timed_endpoints,2050
-gcal_pair,wire_length_um,41330.6
+gcal_pair,wire_length_um,41408
