@@ -272,11 +272,11 @@ DR-21 to DR-23 come from a reading of release 1.0 and its sign-off records.
        each SRAM counts once, at its view's 3.77 mW, an upper bound of the
        specification's 3 mW while accessed. The command takes no figure that
        would bring a view's power down (``macro_mw`` must be above zero), so
-       the power at the specification's figure is computed from the same
-       run's instance powers and given beside it. The drop, the record and the
-       README were renewed
-     - Sign-off power and drop of ``gcal_s5`` and ``gcal_eco1``
-       (``runs/eco1.rst``, ``runs/release.rst``)
+       the records give the standard cells' share of the same run beside it,
+       to which the specification's SRAM figures add. The drop, the record
+       and the README were renewed
+     - Sign-off power and drop of ``gcal`` and ``gcal_eco1`` in
+       ``release12`` (``runs/release.rst``)
    * - DR-22
      - Survivor 91 makes an iteration of X alone 1,052 cycles instead of the
        specification's 1,048, and no test held that figure

@@ -3,17 +3,22 @@ Integrating gcal
 
 ``gcal`` is delivered as a hardened ASAP7 block of 340.20 x 170.10 um that you place sixteen times in a row,
 each copy abutting the next with its east edge on the next copy's west edge. This note gives what you need to
-place, power, clock, time, test and reset the copies. The ports and their behaviour are specified in the
-*Placid-GCAL interface*. Unless a figure names another run, it comes from the release run ``release1``, in
-which ``make signoff`` rebuilt both levels from a clean checkout of commit de3bbc5 and the macro's sign-off
-ended in SIGNOFF PASS.
+place, power, clock, time, test and reset the copies of release 1.1. The ports and their behaviour are
+specified in the *Placid-GCAL interface*. Unless a figure names another run, it comes from the run
+``release12``, in which ``make signoff`` rebuilt release 1.0, the release-1.1 ECO and the pair from a clean
+checkout of commit d3f4a9b, and the sign-off of release 1.1 ended in SIGNOFF PASS.
+
+Release 1.1 is release 1.0 with the LIMIT event added by an ECO on the routed 1.0 layout: no cell of 1.0
+moved, the ports, pins and outline are the same, and the block gained 533 spare cells for later metal-only
+changes. Software tells the two apart by ``ID`` (0x47434C01 for 1.0, 0x47434C02 for 1.1).
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the committed scripts and collects them in ``build/gcal/handoff``,
-with a ``MANIFEST`` that gives each file's size and SHA-256 sum and the commit it was built from. Nothing in
-the folder is committed.
+``make handoff`` builds every view of release 1.1 from the committed scripts and collects them in
+``build/gcal_eco1/handoff``, with a ``MANIFEST`` that gives each file's size and SHA-256 sum and the commit it was
+built from. ``make handoff-1.0`` does the same for release 1.0 in ``build/gcal/handoff``. Nothing in either
+folder is committed.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +35,8 @@ the folder is committed.
    * - timing at SS, TT and FF
      - ``gcal_ss.lib``, ``gcal_tt.lib``, ``gcal_ff.lib``
      - each written in a session with one corner loaded, from the functional constraints without a driving
-       cell, and compared with the macro's own extracted timing (``make check-liberty``)
+       cell, and compared with the macro's own extracted timing (``make eco1-check-liberty``; ``make
+       check-liberty`` for 1.0)
    * - netlist
      - ``gcal.v``
      - the routed netlist, scan chains stitched
@@ -40,6 +46,9 @@ the folder is committed.
    * - constraints
      - ``gcal_func.sdc``, ``gcal_shift.sdc``
      - both modes as read on the routed tree, so the port budgets name their reference register's clock pin
+   * - spare cells
+     - ``spares.csv``
+     - release 1.1 only: name, cell, place, orientation and group of each spare cell (see below)
 
 Placement and abutment
 ----------------------
@@ -61,9 +70,9 @@ pair's finish stage does, so that extraction annotates it.
    :width: 480
    :alt: a 24 x 12 um window on the seam, with two M6 strap pairs and the stream pins crossing it
 
-The pictures show the routed pair of ``release1`` without the grid above M6, and a window 24 um wide and
-12 um high on its seam, where two M6 strap pairs and the stream pins on every second track cross from one
-copy to the next (``make pair-image``).
+The pictures show the routed pair of ``release12`` (release 1.1 copies) without the grid above M6, and a
+window 24 um wide and 12 um high on its seam, where two M6 strap pairs and the stream pins on every second
+track cross from one copy to the next (``make pair-image``).
 
 The APB, clocks, resets, scan and ``copy_id`` pins are on M5 on the south edge, every pin clear of the M5
 straps. Tie ``copy_id`` of each copy to its place in the row, 0 at the west end, with tie cells in your south
@@ -79,12 +88,17 @@ pair. Space the V6 cuts at 78 nm and the V8 cuts at 114 nm, since the default ar
 spacing.
 
 The specification's static drop of 2% is shared: 0.6% inside the block and 1.4% for your grid. Inside the
-block the drop is 0.38% on VDD and 0.46% on VSS with 207.3 mW a copy at TT, the workload's activity and each
-SRAM at 3 mW. The pair's grid is an example that meets your share: M7 straps 0.544 um wide every 3.24 um, M8
-0.96 um wide over each pair of the block's straps, and M9 0.96 um wide every 3.24 um, every M9 strap a supply
-pin. With both copies at 207.3 mW it drops 0.47% on VDD and 0.49% on VSS. Your bumps and their spacing add
-to that figure, which is not included here. All these figures are estimates, because the SRAM views state no
-power.
+block the drop is 0.38% on VDD and 0.46% on VSS with 147.3 mW a copy at TT and the workload's activity. Of
+that power, 71.6 mW is in the standard cells and 75.7 mW in the 20 SRAMs, each counted once at its Liberty
+view's 3.77 mW (clock-pin energy on every cycle and leakage). That lies above the specification's 3 mW for an
+SRAM while accessed and 0.2 mW idle, so the power and the drops here are upper bounds; with every SRAM at
+3 mW on every cycle a copy would draw 131.6 mW. Release 1.0's notes gave 207.3 mW a copy, which counted every
+SRAM twice and was 60.0 mW high.
+
+The pair's grid is an example that meets your share: M7 straps 0.544 um wide every 3.24 um, M8 0.96 um wide
+over each pair of the block's straps, and M9 0.96 um wide every 3.24 um, every M9 strap a supply pin. With
+both copies at 147.3 mW it drops 0.33% on VDD and 0.35% on VSS. Your bumps and their spacing add to that
+figure, which is not included here. All these figures are estimates, because the SRAM views are typical only.
 
 Clocks
 ------
@@ -93,7 +107,7 @@ Clocks
 the block's own clock insertion in every arc and in their clock tree path groups, so balance your tree to the
 block's clock pins with that latency in mind.
 
-.. list-table:: core_clk inside the block, extracted
+.. list-table:: core_clk inside the block of release 1.1, extracted (``make eco1-clock-report``)
    :header-rows: 1
 
    * - corner
@@ -101,20 +115,21 @@ block's clock pins with that latency in mind.
      - mean arrival at the registers
      - skew
    * - SS
-     - 289.3 ps
-     - 263.6 ps
+     - 289.6 ps
+     - 264.0 ps
      - 44.2 ps
    * - TT
-     - 212.2 ps
-     - 193.3 ps
+     - 212.4 ps
+     - 193.5 ps
      - 33.6 ps
    * - FF
-     - 169.0 ps
-     - 153.6 ps
-     - 27.9 ps
+     - 170.8 ps
+     - 153.8 ps
+     - 29.5 ps
 
-The specification allows 380 ps of insertion and 60 ps of skew. The 275 registers on the stream ports stand
-within 17.9 ps of the mean arrival at SS, so the copies' port timing follows the mean.
+The specification allows 380 ps of insertion and 60 ps of skew. The ECO added 8 sinks to ``core_clk`` (14,475
+in all), which moved insertion by at most 1.8 ps and skew by 1.6 ps from release 1.0. The 275 registers on the
+stream ports stand within 18.0 ps of the mean arrival at SS, so the copies' port timing follows the mean.
 
 Port timing
 -----------
@@ -133,37 +148,39 @@ gives:
      - setup across the seam
      - hold across the seam
    * - SS
-     - +8.3 ps
-     - +13.3 ps
-     - +228.5 ps
-     - +178.9 ps
+     - +7.9 ps
+     - +13.5 ps
+     - +228.7 ps
+     - +178.6 ps
    * - TT
-     - +85.1 ps
-     - +9.8 ps
-     - +361.4 ps
-     - +133.8 ps
+     - +85.3 ps
+     - +10.0 ps
+     - +361.6 ps
+     - +133.4 ps
    * - FF
-     - +128.4 ps
-     - +6.9 ps
-     - +434.1 ps
-     - +103.9 ps
+     - +128.9 ps
+     - +3.6 ps
+     - +434.3 ps
+     - +103.5 ps
 
 A top whose registers all lie inside the copies has no register of its own to count port budgets from. The
 sign-off command then counts them from the clock's source edge, and the copies' arcs, which carry their own
-insertion, miss by about 340 ps of setup and 300 ps of hold at SS. Time such a top flat instead, with both
+insertion, miss by about 341 ps of setup and 303 ps of hold at SS. Time such a top flat instead, with both
 copies' netlists and each copy's parasitics read by instance path, as ``make pair-flat-timing`` does. That
-counts from the registers' own arrival. Hold at FF has only 6.9 ps to spare, so keep the copies' clock pins
-within a few picoseconds of each other.
+counts from the registers' own arrival. Hold at FF has only 3.6 ps to spare, on a scan path inside a copy's
+``apb_clk`` domain, so keep the copies' clock pins, ``apb_clk`` too, within a few picoseconds of each other.
 
 Test
 ----
 
-Scan shift runs both clocks at 10 ns with ``test_mode`` and ``scan_en`` at 1. There are 16 chains of 902 or
-903 flops on ``core_clk`` (``scan_in[0]`` to ``[15]``) and one of 209 flops on ``apb_clk`` (``scan_in[16]``).
-No chain ends on a synchronizer's first stage. The kit's scan flops have an inverting output only, so a chain
-can invert the bits it shifts. ``make scan-shift`` traces each chain's inversion from the netlist and shifts a
-pattern and a walking one through every chain. In the pair,
-chains 0 to 16 belong to copy 0 and 17 to 33 to copy 1.
+Scan shift runs both clocks at 10 ns with ``test_mode`` and ``scan_en`` at 1. In release 1.1 there are 16 chains
+on ``core_clk`` (``scan_in[0]`` to ``[15]``) of 902 or 903 flops, chain 7 of 911, and one of 235 flops on
+``apb_clk`` (``scan_in[16]``). The ECO's 8 new ``core_clk`` registers joined chain 7 and its 26 new
+``apb_clk`` registers chain 16, each synchronizer's first stage just ahead of its second; release 1.0's chains
+7 and 16 hold 903 and 209 flops. No chain ends on a synchronizer's first stage. The spare flops are on no
+chain. The kit's scan flops have an inverting output only, so a chain can invert the bits it shifts. ``make
+eco1-scan-shift`` traces each chain's inversion from the netlist and shifts a pattern and a walking one through
+every chain. In the pair, chains 0 to 16 belong to copy 0 and 17 to 33 to copy 1.
 
 Reset
 -----
@@ -182,13 +199,51 @@ A core reset alone abandons the channels in flight, and the core then asks the r
 configuration again. An APB reset alone stops capture at the next channel boundary until you program the copy
 again. The *Placid-GCAL interface*, section "Resets", gives the cycle timing of each case.
 
+Registers of release 1.1
+------------------------
+
+Release 1.1 adds a fifth event, LIMIT: a channel whose status word leaves on ``res_out_*`` with X or Y not
+converged (bit 8 or bit 24 of the status word at 0) counts one, at the same moment as SOLVED.
+
+* ``COUNT_LIMIT`` at 0x030 is a read-only 8-bit count of LIMIT events in the core domain. It wraps and is read
+  through the same crossing as the other counts, with the same error while ``STATUS.CORE_RESET`` is 1.
+* ``STATUS[4]`` is ``LIMIT``, sticky and cleared by writing 1.
+* ``IRQ_ENABLE`` is five bits wide (0 to 31), and ``irq`` is the OR over bits [4:0].
+* ``ID`` reads 0x47434C02.
+
+The *Placid-GCAL interface*, section "Release 1.0", lists every register that differs between the releases and
+what a copy of release 1.0 answers to the new address. Its sections "Register file" and "Resets" give the
+behaviour of the new count and bit, which follow the rules of the four events of 1.0. Read ``ID`` before you
+program ``IRQ_ENABLE`` or read ``COUNT_LIMIT``.
+
+Spare cells
+-----------
+
+Release 1.1 holds 533 spare cells for a later change made in the metal layers alone, 0.54% of the 98,060
+cells of release 1.0. They stand in 41 groups of 13 spread over the logic band, each of two DFFHQN flops,
+two NAND2, two NOR2, two inverters, an AO22 (a multiplexer with one of the inverters), an XOR2, a buffer, a
+TIEHI cell and the TIELO cell that holds every input of the group low, the flops' clock pins included. The
+spare cells are dont_touch and on no scan chain, so a flop taken into use needs no chain to be cut again. The
+list of their names, cells and places is *Spare cells of release 1.1* in this folder, generated from the
+routed layout, and the same list is ``spares.csv`` in the hand-off folder. ``make eco1-check-spares`` fails
+if the page no longer matches the layout.
+
+To use a spare, cut its input from the group's ``spare_NN_low`` net and wire it on M2 and above; the group's
+TIEHI cell gives a logic 1. A spare flop joins the clock tree only through a wire to a nearby clock leaf, so
+time its clock arrival against the leaf's sinks before you use it.
+
 Known limits
 ------------
 
-* The SRAM Liberty views are typical only and state no power, so SRAM timing is derated by 10% and each SRAM
-  is counted at 3 mW. The slack through SRAM arcs, the drop and the power are estimates.
+* The SRAM Liberty views are typical only, so SRAM timing is derated by 10%, and their power is not the
+  specification's. The slack through SRAM arcs, the drop and the power are estimates, and power and drop are
+  upper bounds.
 * The SRAMs have no layout in the GDS. Their LEF pins are checked, and DRC and LVS treat them as black boxes.
 * DRC in sign-off runs on a fifth of the 10 um windows, as the command draws them. ``runs/pair.rst`` lists
   which windows on the pair's seam were drawn over all seeds and which never were.
 * The pair's port budgets stay open in sign-off, for the reason given under port timing; flat timing stands
   in.
+* Hold at FF has 3.7 ps to spare in the block of release 1.1 (7.6 ps in 1.0), on the scan input of
+  ``u_regs.u_sync_count.sync_q[5]``, whose ``apb_clk`` leaf took 24 of the ECO's new registers.
+* The ECO's router redrew the wires of 398 start nets whose connections did not change, near the new cells.
+  Their timing is in the views, but a net-by-net comparison of wires with release 1.0 shows them as changed.
