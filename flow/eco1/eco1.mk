@@ -149,7 +149,7 @@ eco1-image: $(ECO1)/final.png $(ECO1)/eco.png
 $(ECO1)/spares.csv: $(ECO1)/final.odb flow/eco1/spares.py
 	python3 flow/eco1/spares.py --def $(ECO1)/final.def --csv $@ --rst $(ECO1)/spares.rst
 
-.PHONY: eco1-spares eco1-check-spares eco1-net-changes
+.PHONY: eco1-spares eco1-check-spares eco1-net-changes eco1-drc-windows
 eco1-spares: $(ECO1)/spares.csv
 	cp $(ECO1)/spares.rst doc/spares.rst
 
@@ -162,6 +162,15 @@ eco1-net-changes: $(ECO1)/final.odb flow/eco1/net_changes.py
 	python3 flow/eco1/net_changes.py $(ECO1_START:.odb=.def) $(ECO1)/final.def --list $(ECO1)/reports/redrawn_nets.txt \
 		> $(ECO1)/reports/net_changes.txt || { cat $(ECO1)/reports/net_changes.txt; exit 1; }
 	cat $(ECO1)/reports/net_changes.txt
+
+# DRC windows that sign-off runs drew, against the windows that hold the ECO's new and spare cells
+# ECO1_DRC_RUNS lists the drc folders of the sign-off runs to count (runs/eco1.rst).
+ECO1_DRC_RUNS ?= build/signoff/gcal_eco1/drc
+ECO1_CELL_PREFIXES := eco1_ spare_ u_regs.u_count_limit u_regs.last_limit_gray_q u_regs.u_sync_count_limit \
+	'u_regs.irq_enable_q\[4\]' 'u_regs.status_q\[4\]'
+eco1-drc-windows: $(ECO1)/final.odb flow/eco1/drc_windows.py
+	$(PYTHON_EXE) flow/eco1/drc_windows.py --def $(ECO1)/final.def $(addprefix --prefix ,$(ECO1_CELL_PREFIXES)) \
+		$(ECO1_DRC_RUNS)
 
 # hand-off views of release 1.1, with the list of spare cells
 .PHONY: handoff

@@ -1,0 +1,113 @@
+#!/usr/bin/env python3
+"""Which DRC windows the sign-off drew, and how many of them hold the ECO's new and spare cells.
+
+The sign-off's DRC cuts the die into a grid of windows (35 x 18 on this macro) and checks a draw of them,
+each as a clipped GDS file (windowN.gds) in the run's drc folder. This script reads each clip, takes the
+median edges of its layers' bounding boxes (a clip's shapes end at its window plus a small halo; the die's
+boundary layer and shapes that run past the clip are outvoted) and maps the clip's centre to a grid cell.
+It then maps every component of the final DEF whose name starts with one of the given prefixes to the cell
+of its origin, and prints the windows drawn over all the given runs and those of them that hold ECO cells.
+
+Exit status: 0 with the counts printed, 1 when a folder holds no clip or a clip cannot be mapped.
+Run with the Python that has the klayout module.
+"""
+
+import argparse
+import glob
+import os
+import re
+import statistics
+import sys
+
+import klayout.db as kdb
+
+
+def window_of_clip(path, columns, rows, width, height):
+    layout = kdb.Layout()
+    layout.read(path)
+    top = layout.top_cell()
+    boxes = []
+    for index in layout.layer_indexes():
+        box = top.dbbox_per_layer(index)
+        if box.empty():
+            continue
+        # the die boundary spans the whole outline and says nothing of the window
+        if box.width() >= 0.99 * width and box.height() >= 0.99 * height:
+            continue
+        boxes.append(box)
+    if not boxes:
+        raise ValueError(f'{path}: no shapes besides the die boundary')
+    left = statistics.median(box.left for box in boxes)
+    right = statistics.median(box.right for box in boxes)
+    bottom = statistics.median(box.bottom for box in boxes)
+    top_edge = statistics.median(box.top for box in boxes)
+    column = int((left + right) / 2 / (width / columns))
+    row = int((bottom + top_edge) / 2 / (height / rows))
+    if not (0 <= column < columns and 0 <= row < rows):
+        raise ValueError(f'{path}: centre outside the die')
+    return column, row
+
+
+def eco_cells(def_path, prefixes, columns, rows, width, height):
+    cells = {}
+    units = None
+    in_components = False
+    pattern = re.compile(r'^\s*-\s+(\S+)\s+\S+.*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)')
+    with open(def_path) as handle:
+        for line in handle:
+            if line.startswith('UNITS DISTANCE MICRONS'):
+                units = int(line.split()[3])
+            elif line.startswith('COMPONENTS '):
+                in_components = True
+            elif line.startswith('END COMPONENTS'):
+                break
+            elif in_components:
+                match = pattern.match(line)
+                if match and match.group(1).startswith(tuple(prefixes)):
+                    x = int(match.group(2)) / units
+                    y = int(match.group(3)) / units
+                    window = (min(int(x / (width / columns)), columns - 1), min(int(y / (height / rows)), rows - 1))
+                    cells.setdefault(window, []).append(match.group(1))
+    if units is None:
+        raise ValueError(f'{def_path}: no UNITS line')
+    return cells
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument('--def', dest='def_path', required=True, help='final DEF of the ECO')
+    parser.add_argument('--prefix', action='append', default=[], help='name prefix of the ECO cells')
+    parser.add_argument('--columns', type=int, default=35)
+    parser.add_argument('--rows', type=int, default=18)
+    parser.add_argument('--width', type=float, default=340.2, help='die width in um')
+    parser.add_argument('--height', type=float, default=170.1, help='die height in um')
+    parser.add_argument('drc', nargs='+', help='drc folders of sign-off runs')
+    args = parser.parse_args()
+
+    drawn = set()
+    try:
+        for folder in args.drc:
+            clips = sorted(glob.glob(os.path.join(folder, 'window*.gds')))
+            if not clips:
+                raise ValueError(f'{folder}: no window clips')
+            own = {window_of_clip(clip, args.columns, args.rows, args.width, args.height) for clip in clips}
+            print(f'drc_windows: {folder}: {len(clips)} clips, {len(own)} windows')
+            drawn |= own
+        cells = eco_cells(args.def_path, args.prefix, args.columns, args.rows, args.width, args.height)
+    except (OSError, ValueError) as error:
+        print(f'drc_windows: FAIL {error}')
+        return 1
+    total = args.columns * args.rows
+    eco_windows = set(cells)
+    eco_count = sum(len(names) for names in cells.values())
+    reached = eco_windows & drawn
+    print(f'drc_windows: {len(drawn)} of {total} windows drawn over {len(args.drc)} runs')
+    print(f'drc_windows: {eco_count} ECO cells in {len(eco_windows)} windows; {len(reached)} of these windows drawn, '
+          f'holding {sum(len(cells[w]) for w in reached)} of the cells')
+    missed = sorted(eco_windows - drawn)
+    print('drc_windows: ECO windows never drawn (column, row): ' + (' '.join(f'{c},{r}' for c, r in missed) or 'none'))
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
