@@ -2,9 +2,11 @@
 """Which DRC windows the sign-off drew, and how many of them hold the ECO's new and spare cells.
 
 The sign-off's DRC cuts the die into a grid of windows (35 x 18 on this macro) and checks a draw of them,
-each as a clipped GDS file (windowN.gds) in the run's drc folder. This script reads each clip, takes the
-median edges of its layers' bounding boxes (a clip's shapes end at its window plus a small halo; the die's
-boundary layer and shapes that run past the clip are outvoted) and maps the clip's centre to a grid cell.
+each as a clipped GDS file (windowN.gds) in the run's drc folder. This script reads each clip, takes
+its x extent from the supply straps that run the die's height and its y extent from the rails that run its
+width (both are cut at the clip's sides, a small halo past its window), and maps the clip's centre to a grid
+cell; without such layers the median edges of all layers stand in. A run whose clips do not map to as many
+windows shows the mapping's error in its line.
 It then maps every component of the final DEF whose name starts with one of the given prefixes to the cell
 of its origin, and prints the windows drawn over all the given runs and those of them that hold ECO cells.
 
@@ -37,10 +39,16 @@ def window_of_clip(path, columns, rows, width, height):
         boxes.append(box)
     if not boxes:
         raise ValueError(f'{path}: no shapes besides the die boundary')
-    left = statistics.median(box.left for box in boxes)
-    right = statistics.median(box.right for box in boxes)
-    bottom = statistics.median(box.bottom for box in boxes)
-    top_edge = statistics.median(box.top for box in boxes)
+    # Straps that run the die's height, cut at the clip's west and east sides, give its x extent; rails that
+    # run its width give its y extent. Without them, the median edges of all layers stand in.
+    upright = [box for box in boxes if box.height() >= 0.95 * height]
+    level = [box for box in boxes if box.width() >= 0.95 * width]
+    source = upright or boxes
+    left = statistics.median(box.left for box in source)
+    right = statistics.median(box.right for box in source)
+    source = level or boxes
+    bottom = statistics.median(box.bottom for box in source)
+    top_edge = statistics.median(box.top for box in source)
     column = int((left + right) / 2 / (width / columns))
     row = int((bottom + top_edge) / 2 / (height / rows))
     if not (0 <= column < columns and 0 <= row < rows):
