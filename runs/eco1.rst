@@ -151,6 +151,37 @@ added cells, spares apart, at most 332, the patch's 302 cells and a tenth for re
 The command counts 794 added cells where 835 were placed: the 41 tie-high spares, the only added cells on no
 net, are not counted. The goal therefore takes the other 492 spares off the count.
 
+DRC of the ECO's windows
+------------------------
+
+The sign-off's DRC checks a draw of 126 of the die's 630 windows of about 10 um. On the build of
+``release12``, ``signoff run signoff/gcal_eco1.toml --only drc --seed N`` ran for seeds 1 to 8, each with its
+own output folder and three jobs, and each passed::
+
+    seed 1  PASS  drc  3 of 3 items passed, 1405 s   (235,555 markers in 13 stock rules, not judged)
+    seed 2  PASS  drc  3 of 3 items passed, 1342 s   (226,615 markers in 14 stock rules, not judged)
+    seed 3  PASS  drc  3 of 3 items passed, 1355 s   (230,091 markers in 14 stock rules, not judged)
+    seed 4  PASS  drc  3 of 3 items passed, 1346 s   (227,971 markers in 14 stock rules, not judged)
+    seed 5  PASS  drc  3 of 3 items passed, 1423 s   (227,048 markers in 14 stock rules, not judged)
+    seed 6  PASS  drc  3 of 3 items passed, 1440 s   (230,862 markers in 14 stock rules, not judged)
+    seed 7  PASS  drc  3 of 3 items passed, 1441 s   (233,385 markers in 14 stock rules, not judged)
+    seed 8  PASS  drc  3 of 3 items passed, 1433 s   (229,090 markers in 14 stock rules, not judged)
+
+The sign-off's own draw and these eight, counted by::
+
+    make eco1-drc-windows ECO1_DRC_RUNS="build/signoff/gcal_eco1/drc $(echo build/signoff/gcal_eco1.drc[1-8]/drc)"
+
+gave::
+
+    drc_windows: 322 of 630 windows drawn over 9 runs
+    drc_windows: 835 ECO cells in 73 windows; 68 of these windows drawn, holding 795 of the cells
+    drc_windows: ECO windows never drawn (column, row): 1,5 8,3 9,1 33,3 34,5
+
+The sign-off's own draw reached 30 of the 73 windows. The five never drawn hold 40 of the new and spare cells.
+The deck did not check them, though the router's own rule check of the whole die (``finish: 0 rule markers``)
+found nothing there. A window is counted as the ECO's by the origin of a new or spare cell, so a window that
+holds only the new wires of a changed net is not counted as the ECO's.
+
 Checks seen to fail
 -------------------
 

@@ -334,6 +334,8 @@ Not run or still open
 * Hold at FF has 3.7 ps to spare in the block (3.6 ps flat in the pair), against 7.6 ps in release 1.0
   (``eco1.rst``).
 * The router redrew 398 start nets whose connections the ECO did not change (``eco1.rst``).
-* DRC ran on a fifth of each die's 10 um windows, as the command draws them.
+* DRC ran on a fifth of each die's 10 um windows, as the command draws them. Eight more draws on the ECO's
+  build reached 322 of the 630 windows and 68 of the 73 windows that hold the ECO's new and spare cells; the
+  other five were never checked by the deck (``eco1.rst``).
 * The SRAM views are typical only, so the slack through SRAM arcs, the drops and the power are estimates.
 * The ECO's rebuild was not compared byte for byte with an earlier build of the same commit.
