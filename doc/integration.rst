@@ -240,7 +240,8 @@ Known limits
   upper bounds.
 * The SRAMs have no layout in the GDS. Their LEF pins are checked, and DRC and LVS treat them as black boxes.
 * DRC in sign-off runs on a fifth of the 10 um windows, as the command draws them. ``runs/pair.rst`` lists
-  which windows on the pair's seam were drawn over all seeds and which never were.
+  which windows on the pair's seam were drawn over all seeds and which never were, and ``runs/eco1.rst``
+  which windows holding the ECO's cells were: 68 of 73 over nine draws of release 1.1.
 * The pair's port budgets stay open in sign-off, for the reason given under port timing; flat timing stands
   in.
 * Hold at FF has 3.7 ps to spare in the block of release 1.1 (7.6 ps in 1.0), on the scan input of
