@@ -12,6 +12,7 @@ include tools/checks.mk
 include flow/backend.mk
 include flow/pair/pair.mk
 include flow/eco1/eco1.mk
+include flow/eco2/eco2.mk
 include flow/liberty.mk
 
 .PHONY: all synth floorplan pdn scan place early check-floorplan equivalence equivalence-final check-route image clean FORCE

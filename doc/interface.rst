@@ -13,8 +13,8 @@ This document gives everything you can observe at the ports and registers of
 macro as a black box. The arithmetic of the solve is specified in
 the *Placid-GCAL design specification*, section "The solve", and the NumPy
 reference model implements it bit for bit. The register map is that of release
-1.1. Software can tell it from the map of release 1.0 by the ``ID`` register
-(see `Release 1.0`_).
+1.2. Software can tell it from the maps of releases 1.0 and 1.1 by the ``ID``
+register (see `Earlier releases`_).
 
 The only size parameter is ``LANES`` (planned 4, legal 2 to 5). It changes the
 solve time but nothing at the ports. Figures below are given for ``LANES = 4``.
@@ -497,7 +497,7 @@ in full, so an address with ``apb_paddr[1:0]`` other than 0 is unmapped.
    * - 0x000
      - ``ID``
      - RO
-     - 0x47434C02
+     - 0x47434C03
      - Constant
    * - 0x004
      - ``CTRL``
@@ -561,14 +561,20 @@ in full, so an address with ``apb_paddr[1:0]`` other than 0 is unmapped.
      - RO, core
      - 0
      - [7:0], LIMIT events
+   * - 0x034
+     - ``IRQ_STATUS``
+     - RO
+     - 0
+     - [4:0] = ``STATUS[4:0] AND IRQ_ENABLE[4:0]``, the enabled events that
+       fired, live. A read never fails, also while ``STATUS.CORE_RESET`` is 1
 
 Bits not listed read as 0. Every other address in the 4 KB space is unmapped.
 
 An access answers ``apb_pslverr = 1`` and has no effect in these cases:
 
 * an unmapped address, read or write,
-* a write to a read-only register (``ID``, ``COPY_ID`` and the ``COUNT``
-  registers),
+* a write to a read-only register (``ID``, ``COPY_ID``, ``IRQ_STATUS`` and
+  the ``COUNT`` registers),
 * a write to ``CTRL``, ``COPIES``, ``ITER_LIMIT``, ``RATIO`` or ``IRQ_ENABLE``
   whose ``apb_pwdata``, taken as a whole 32-bit unsigned number, lies outside
   the legal range (for example ``CTRL = 2`` or ``RATIO = 0x10000``),
@@ -662,7 +668,9 @@ An event appears in ``COUNT_*``, in ``STATUS`` and on ``irq`` within five
 ``apb_clk`` cycles. Each count crosses into ``apb_clk`` on its own, so SOLVED and
 LIMIT of one channel can appear one ``apb_clk`` cycle apart, in either order,
 and a read between them sees one without the other. ``irq`` is the OR of
-``STATUS[4:0] AND IRQ_ENABLE[4:0]``.
+``STATUS[4:0] AND IRQ_ENABLE[4:0]``, so it is 1 exactly when ``IRQ_STATUS`` is
+not 0, and an interrupt handler learns from one read of ``IRQ_STATUS`` which
+enabled events fired.
 It is a level in the ``apb_clk`` domain and stays high until software clears
 the bits or their enables.
 
@@ -896,39 +904,52 @@ the access. The clocks and resets are shared by both copies. Each stream word
 passes both forward registers, so the pair delays the streams by two cycles.
 
 
-Release 1.0
------------
+Earlier releases
+----------------
 
-Release 1.1 adds the LIMIT event to the register file of release 1.0. The
-ports, the streams, the resets and the four events of release 1.0 (OVERRUN,
-MALFORMED, SOLVED and STALL) are the same in both releases. The table lists
-every register that differs.
+The ports, the streams, the resets and the four events of release 1.0
+(OVERRUN, MALFORMED, SOLVED and STALL) are the same in every release. Release
+1.1 adds the LIMIT event to the register file of release 1.0, and release 1.2
+adds ``IRQ_STATUS``. The table lists every register that differs.
 
 .. list-table:: Registers that differ between the releases
    :header-rows: 1
-   :widths: 22 39 39
+   :widths: 19 27 27 27
 
    * - Register
      - Release 1.0
      - Release 1.1
+     - Release 1.2
    * - ``ID``
      - 0x47434C01
      - 0x47434C02
+     - 0x47434C03
    * - ``STATUS``
      - Sticky bits [3:0], bit 4 reads 0
      - Sticky bits [4:0], with [4] ``LIMIT``
+     - As release 1.1
    * - ``IRQ_ENABLE``
      - [3:0]. Range 0 to 15
      - [4:0]. Range 0 to 31
+     - As release 1.1
    * - ``COUNT_LIMIT`` (0x030)
      - Unmapped
      - LIMIT events
+     - As release 1.1
+   * - ``IRQ_STATUS`` (0x034)
+     - Unmapped
+     - Unmapped
+     - ``STATUS[4:0] AND IRQ_ENABLE[4:0]``, read-only
    * - ``irq``
      - OR of ``STATUS[3:0] AND IRQ_ENABLE[3:0]``
      - OR of ``STATUS[4:0] AND IRQ_ENABLE[4:0]``
+     - As release 1.1
 
-Read ``ID`` before you program ``IRQ_ENABLE`` or read ``COUNT_LIMIT``. A copy
-of release 1.0 answers ``apb_pslverr`` to any access to 0x030, because the
-address is unmapped there, and to a write of 16 to 31 to ``IRQ_ENABLE``, which
-then keeps its value. A write of 0x1F to ``STATUS`` clears every sticky bit in
-both releases.
+Read ``ID`` before you program ``IRQ_ENABLE``, read ``COUNT_LIMIT`` or read
+``IRQ_STATUS``. A copy of release 1.0 answers ``apb_pslverr`` to any access to
+0x030, because the address is unmapped there, and to a write of 16 to 31 to
+``IRQ_ENABLE``, which then keeps its value. Copies of releases 1.0 and 1.1
+answer ``apb_pslverr`` and read data 0 to any access to 0x034, which is
+unmapped there: on those copies, read ``STATUS`` and ``IRQ_ENABLE`` and mask
+one with the other. A write of 0x1F to ``STATUS`` clears every sticky bit in
+every release.
