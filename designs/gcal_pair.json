@@ -1,28 +1,28 @@
 {
   "top": "gcal_pair",
   "files": [
-    "build/gcal_eco1/src/rtl/gcal_pkg.sv",
-    "build/gcal_eco1/src/rtl/gcal_sram_256x128.sv",
-    "build/gcal_eco1/src/rtl/gcal_sram_64x256.sv",
-    "build/gcal_eco1/src/rtl/gcal_sram_128x64.sv",
-    "build/gcal_eco1/src/rtl/gcal_clkgate.sv",
-    "build/gcal_eco1/src/rtl/gcal_sync.sv",
-    "build/gcal_eco1/src/rtl/gcal_reset_sync.sv",
-    "build/gcal_eco1/src/rtl/gcal_gray_count.sv",
-    "build/gcal_eco1/src/rtl/gcal_regs.sv",
-    "build/gcal_eco1/src/rtl/gcal_prefix_add.sv",
-    "build/gcal_eco1/src/rtl/gcal_csa_tree.sv",
-    "build/gcal_eco1/src/rtl/gcal_booth_mul.sv",
-    "build/gcal_eco1/src/rtl/gcal_lane.sv",
-    "build/gcal_eco1/src/rtl/gcal_recip.sv",
-    "build/gcal_eco1/src/rtl/gcal_update.sv",
-    "build/gcal_eco1/src/rtl/gcal_load.sv",
-    "build/gcal_eco1/src/rtl/gcal_visbuf.sv",
-    "build/gcal_eco1/src/rtl/gcal_bcast.sv",
-    "build/gcal_eco1/src/rtl/gcal_seq.sv",
-    "build/gcal_eco1/src/rtl/gcal_result.sv",
-    "build/gcal_eco1/src/rtl/gcal.sv",
-    "build/gcal_eco1/src/rtl/gcal_pair.sv"
+    "build/gcal_eco2/src/rtl/gcal_pkg.sv",
+    "build/gcal_eco2/src/rtl/gcal_sram_256x128.sv",
+    "build/gcal_eco2/src/rtl/gcal_sram_64x256.sv",
+    "build/gcal_eco2/src/rtl/gcal_sram_128x64.sv",
+    "build/gcal_eco2/src/rtl/gcal_clkgate.sv",
+    "build/gcal_eco2/src/rtl/gcal_sync.sv",
+    "build/gcal_eco2/src/rtl/gcal_reset_sync.sv",
+    "build/gcal_eco2/src/rtl/gcal_gray_count.sv",
+    "build/gcal_eco2/src/rtl/gcal_regs.sv",
+    "build/gcal_eco2/src/rtl/gcal_prefix_add.sv",
+    "build/gcal_eco2/src/rtl/gcal_csa_tree.sv",
+    "build/gcal_eco2/src/rtl/gcal_booth_mul.sv",
+    "build/gcal_eco2/src/rtl/gcal_lane.sv",
+    "build/gcal_eco2/src/rtl/gcal_recip.sv",
+    "build/gcal_eco2/src/rtl/gcal_update.sv",
+    "build/gcal_eco2/src/rtl/gcal_load.sv",
+    "build/gcal_eco2/src/rtl/gcal_visbuf.sv",
+    "build/gcal_eco2/src/rtl/gcal_bcast.sv",
+    "build/gcal_eco2/src/rtl/gcal_seq.sv",
+    "build/gcal_eco2/src/rtl/gcal_result.sv",
+    "build/gcal_eco2/src/rtl/gcal.sv",
+    "build/gcal_eco2/src/rtl/gcal_pair.sv"
   ],
   "inc": [],
   "clocks": [
@@ -52,7 +52,7 @@
   "bench": {
     "top": "gcal_pair_tb",
     "files": [
-      "build/gcal_eco1/src/tb/gcal_pair_tb.sv"
+      "build/gcal_eco2/src/tb/gcal_pair_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -144,18 +144,18 @@ $(ECO1)/eco.png: $(ECO1)/final.odb flow/eco1/image.py
 eco1-image: $(ECO1)/final.png $(ECO1)/eco.png
 
 # list of the spare cells, their groups and places
-# The page doc/spares.rst is generated from the routed layout and committed; eco1-check-spares fails when it
-# no longer equals the layout's list.
+# The page doc/spares_release_1_1.rst is generated from the routed layout and committed; eco1-check-spares
+# fails when it no longer equals the layout's list.
 $(ECO1)/spares.csv: $(ECO1)/final.odb flow/eco1/spares.py
 	python3 flow/eco1/spares.py --def $(ECO1)/final.def --csv $@ --rst $(ECO1)/spares.rst
 
 .PHONY: eco1-spares eco1-check-spares eco1-net-changes eco1-drc-windows
 eco1-spares: $(ECO1)/spares.csv
-	cp $(ECO1)/spares.rst doc/spares.rst
+	cp $(ECO1)/spares.rst doc/spares_release_1_1.rst
 
 eco1-check-spares: $(ECO1)/final.odb flow/eco1/spares.py
 	python3 flow/eco1/spares.py --def $(ECO1)/final.def --csv $(ECO1)/spares.csv --rst $(ECO1)/spares.rst \
-		--check doc/spares.rst
+		--check doc/spares_release_1_1.rst
 
 # nets that the ECO changed: new, removed, touched, and start nets that the router redrew (runs/eco1.rst)
 eco1-net-changes: $(ECO1)/final.odb flow/eco1/net_changes.py
@@ -173,8 +173,8 @@ eco1-drc-windows: $(ECO1)/final.odb flow/eco1/drc_windows.py
 		$(ECO1_DRC_RUNS)
 
 # hand-off views of release 1.1, with the list of spare cells
-.PHONY: handoff
-handoff: $(ECO1)/views/gcal.lef $(ECO1)/views/gcal.gds flow/handoff_sdc.tcl $(ECO1)/spares.csv
+.PHONY: handoff-1.1
+handoff-1.1: $(ECO1)/views/gcal.lef $(ECO1)/views/gcal.gds flow/handoff_sdc.tcl $(ECO1)/spares.csv
 	$(call handoff_views,$(ECO1),release 1.1,$(ECO1)/spares.csv)
 
 # early sign-off of the ECO's placed database

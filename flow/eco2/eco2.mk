@@ -29,3 +29,180 @@ eco2-sources: $(ECO2_SRC)/rtl/files.f
 # Its netlist is the reference of the sign-off's equivalence; the layout takes none of its cells.
 eco2-synth: $(ECO2_SRC)/rtl/files.f
 	$(MAKE) --no-print-directory synth BUILD=$(ECO2) RTL_LIST=$(ECO2_SRC)/rtl/files.f
+
+# The layout stages are left out of the recursive make that synthesizes into the ECO's folder, where their
+# targets would meet the frozen flow's.
+ifneq ($(BUILD),$(ECO2))
+
+.PHONY: eco2-map eco2-rewire eco2-route eco2-layout eco2-finish eco2-gds eco2-views eco2 eco2-image
+
+ECO2_START := $(ECO1)
+ECO2_SETTINGS := flow/eco2/settings.tcl flow/settings.tcl
+
+# stage stamps
+# As in the earlier flows, a stage runs again only when the content of its inputs changes, and a failed
+# stage loses its output.
+define eco2_stamp
+@mkdir -p $(@D)
+@sha256sum $(1) | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: eco2 $(@F) changed"; fi
+endef
+
+define eco2_stage
+GCAL_BUILD=$(ECO2) GCAL_START=$(ECO2_START)/final.odb $(LAYOUT) flow/eco2/$(1).tcl > $(ECO2)/$(1).log 2>&1 \
+	|| { tail -20 $(ECO2)/$(1).log; rm -f $@; exit 1; }
+grep '^$(1):' $(ECO2)/$(1).log
+endef
+
+# logic of the patch on the spare cells, and the spares that take it
+$(ECO2)/map.stamp: FORCE $(ECO2_START)/final.odb
+	$(call eco2_stamp,flow/eco2/patch.txt flow/eco2/spares_map.py $(ECO2_START)/final.v $(ECO2_START)/final.def)
+
+$(ECO2)/map.tcl: $(ECO2)/map.stamp
+	@mkdir -p $(ECO2)/reports
+	python3 flow/eco2/spares_map.py --patch flow/eco2/patch.txt --netlist $(ECO2_START)/final.v \
+		--def $(ECO2_START)/final.def --out $@ --report $(ECO2)/reports/map.rpt --csv $(ECO2)/spares_used.csv \
+		|| { rm -f $@; exit 1; }
+
+eco2-map: $(ECO2)/map.tcl
+
+# spares joined to their nets, changed nets sorted
+$(ECO2)/rewire.stamp: FORCE $(ECO2)/map.tcl
+	$(call eco2_stamp,$(ECO2)/map.tcl $(ECO2_START)/final.odb flow/eco2/rewire.tcl $(ECO2_SETTINGS))
+
+$(ECO2)/rewire.def: $(ECO2)/rewire.stamp
+	$(call eco2_stage,rewire)
+
+eco2-rewire: $(ECO2)/rewire.def
+
+# changed nets routed with every other net held, then spliced into the rewired layout
+$(ECO2)/route.stamp: FORCE $(ECO2)/rewire.def
+	$(call eco2_stamp,$(ECO2)/rewire.def flow/eco2/route.tcl flow/eco2/splice.py tools/backend_hooks.tcl $(ECO2_SETTINGS))
+
+$(ECO2)/eco.def: $(ECO2)/route.stamp
+	$(call eco2_stage,route)
+	python3 flow/eco2/splice.py --rewired $(ECO2)/rewire.def --routed $(ECO2)/route_scratch.def \
+		--changed $(ECO2)/reports/changed_nets.txt --branches $(ECO2)/reports/branches.txt --out $@ \
+		|| { rm -f $@; exit 1; }
+
+eco2-route: $(ECO2)/eco.def
+
+# spliced database, its rule check and its timing
+$(ECO2)/eco.stamp: FORCE $(ECO2)/eco.def
+	$(call eco2_stamp,$(ECO2)/eco.def flow/eco2/eco.tcl $(BACKEND_COMMON) $(BACKEND_SDC) constraints/gcal_shift.sdc)
+
+$(ECO2)/eco.odb: $(ECO2)/eco.stamp
+	$(call eco2_stage,eco)
+
+eco2-layout: $(ECO2)/eco.odb
+
+# checks, final database, netlist and parasitics, with the frozen design's finish script
+# Its filler step finds every row full and adds nothing.
+$(ECO2)/finish.stamp: FORCE $(ECO2)/eco.odb
+	$(call eco2_stamp,$(ECO2)/eco.odb flow/finish.tcl $(BACKEND_COMMON) $(BACKEND_SDC))
+
+$(ECO2)/final.odb: $(ECO2)/finish.stamp
+	GCAL_BUILD=$(ECO2) $(LAYOUT) flow/finish.tcl > $(ECO2)/finish.log 2>&1 || { tail -20 $(ECO2)/finish.log; rm -f $@; exit 1; }
+	grep '^finish:' $(ECO2)/finish.log
+
+eco2-finish: $(ECO2)/final.odb
+
+# GDS merge
+$(ECO2)/gds.stamp: FORCE $(ECO2)/final.odb
+	$(call eco2_stamp,$(ECO2)/final.odb flow/gds.py)
+
+$(ECO2)/views/gcal.gds: $(ECO2)/gds.stamp
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) flow/gds.py $(ECO2)/final.def $@ > $(ECO2)/gds.log 2>&1 || { tail -20 $(ECO2)/gds.log; exit 1; }
+	grep '^gds:' $(ECO2)/gds.log
+
+eco2-gds: $(ECO2)/views/gcal.gds
+
+# abstract, netlist and one Liberty model for each corner, each in a session of its own
+$(ECO2)/views.stamp: FORCE $(ECO2)/final.odb
+	$(call eco2_stamp,$(ECO2)/final.odb flow/views.tcl $(BACKEND_COMMON) $(BACKEND_SDC))
+
+$(ECO2)/views/gcal.lef: $(ECO2)/views.stamp
+	@mkdir -p $(@D)
+	for corner in $(VIEW_CORNERS); do \
+		GCAL_BUILD=$(ECO2) GCAL_VIEW_CORNER=$$corner $(LAYOUT) flow/views.tcl > $(ECO2)/views_$$corner.log 2>&1 \
+			|| { tail -20 $(ECO2)/views_$$corner.log; exit 1; }; \
+		grep '^views' $(ECO2)/views_$$corner.log; \
+	done
+
+eco2-views: $(ECO2)/views/gcal.lef
+
+eco2: eco2-synth eco2-finish eco2-gds eco2-views
+
+# pictures: the routed release 1.2, and its spares and changed wires over the start cells
+$(ECO2)/final.png: $(ECO2)/final.odb flow/route_image.tcl
+	QT_QPA_PLATFORM=offscreen GCAL_DEF=$(ECO2)/final.def GCAL_IMAGE=$@ openroad -exit -no_init flow/route_image.tcl \
+		> $(ECO2)/final_image.log 2>&1 || { tail -20 $(ECO2)/final_image.log; exit 1; }
+
+$(ECO2)/eco.png: $(ECO2)/final.odb $(ECO2)/spares.csv flow/eco2/image.py
+	$(PYTHON_EXE) flow/eco2/image.py --def $(ECO2)/final.def $(subst --lef ,--lef=,$(ECO1_LEFS)) \
+		--start $(ECO2_START)/final.def --changed $(ECO2)/reports/changed_nets.txt --spares $(ECO2)/spares.csv --out $@
+
+eco2-image: $(ECO2)/final.png $(ECO2)/eco.png
+
+# list of the spare cells, their places and their state
+# The page doc/spares.rst is generated from the routed layout and committed; eco2-check-spares fails when it
+# no longer equals the layout's list.
+.PHONY: eco2-spares eco2-check-spares eco2-net-changes eco2-drc-windows handoff
+$(ECO2)/spares.csv: $(ECO2)/final.odb flow/eco2/spares.py
+	python3 flow/eco2/spares.py --def $(ECO2)/final.def --release "release 1.2" --csv $@ --rst $(ECO2)/spares.rst
+
+eco2-spares: $(ECO2)/spares.csv
+	cp $(ECO2)/spares.rst doc/spares.rst
+
+eco2-check-spares: $(ECO2)/final.odb flow/eco2/spares.py
+	python3 flow/eco2/spares.py --def $(ECO2)/final.def --release "release 1.2" --csv $(ECO2)/spares.csv \
+		--rst $(ECO2)/spares.rst --check doc/spares.rst
+
+# start nets that the change rerouted, against those it touched (runs/eco2.rst)
+eco2-net-changes: $(ECO2)/final.odb flow/eco1/net_changes.py
+	python3 flow/eco1/net_changes.py $(ECO2_START)/final.def $(ECO2)/final.def --list $(ECO2)/reports/redrawn_nets.txt \
+		> $(ECO2)/reports/net_changes.txt || { cat $(ECO2)/reports/net_changes.txt; exit 1; }
+	cat $(ECO2)/reports/net_changes.txt
+
+# DRC windows that sign-off runs drew, against the windows that the changed wires cross
+# ECO2_DRC_RUNS lists the drc folders of the sign-off runs to count (runs/eco2.rst).
+ECO2_DRC_RUNS ?= build/signoff/gcal_eco2/drc
+eco2-drc-windows: $(ECO2)/final.odb flow/eco1/drc_windows.py
+	$(PYTHON_EXE) flow/eco1/drc_windows.py --def $(ECO2)/final.def --start $(ECO2_START)/final.def --nets $(ECO2)/reports/changed_nets.txt \
+		$(ECO2_DRC_RUNS)
+
+# hand-off views of release 1.2, with the list of spare cells
+handoff: $(ECO2)/views/gcal.lef $(ECO2)/views/gcal.gds flow/handoff_sdc.tcl $(ECO2)/spares.csv
+	$(call handoff_views,$(ECO2),release 1.2,$(ECO2)/spares.csv)
+
+# own checks of the change
+# Each runs the frozen design's check on the change's database, views or sources.
+ECO2_CHECKS := eco2-check-route eco2-check-liberty eco2-clock-report eco2-equivalence eco2-reset-x eco2-scan-shift \
+	eco2-check-spares
+
+eco2-check-route: $(ECO2)/final.odb
+	python3 flow/check_route.py $(ECO2)/reports/finish.rpt signoff/pending
+
+eco2-check-liberty: $(ECO2)/views/gcal.lef
+	$(MAKE) --no-print-directory check-liberty BUILD=$(ECO2)
+
+$(ECO2)/reports/final_clock.rpt: $(ECO2)/final.odb flow/clock_report.tcl
+	GCAL_BUILD=$(ECO2) GCAL_STAGE=final GCAL_CLOCK_CORNERS="$(VIEW_CORNERS)" GCAL_SPEF=$(ECO2)/final_ss.spef \
+		$(LAYOUT) flow/clock_report.tcl > $(ECO2)/final_clock.log 2>&1 \
+		|| { grep '^clock:' $(ECO2)/final_clock.log; tail -5 $(ECO2)/final_clock.log; rm -f $@; exit 1; }
+	grep '^clock:' $@
+
+eco2-clock-report: $(ECO2)/reports/final_clock.rpt
+
+eco2-equivalence: $(ECO2)/final.odb
+	$(MAKE) --no-print-directory equivalence BUILD=$(ECO2) RTL_LIST=$(ECO2_SRC)/rtl/files.f EQ_NETLIST=$(ECO2)/final.v \
+		EQ_NAME=equivalence_final
+
+eco2-reset-x: $(ECO2_SRC)/rtl/files.f
+	$(MAKE) --no-print-directory reset-x RESET_FILES=$(ECO2_SRC)/rtl/files.f RESET_DIR=$(ECO2)/checks/reset
+
+eco2-scan-shift: $(ECO2)/final.odb
+	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(ECO2)/final.odb SCAN_DIR=$(ECO2)/checks/scan
+
+endif
