@@ -69,7 +69,8 @@
       "+test=odd",
       "+test=iteration",
       "+test=ratio",
-      "+test=wrap"
+      "+test=wrap",
+      "+test=irq_status"
     ]
   },
   "spec": "doc/plan.rst",
