@@ -31,7 +31,7 @@ puts "eco: $markers rule markers"
 write_db $build/eco.odb
 
 # time the change in both modes
-file delete $build/reports/eco.rpt
+file delete $build/reports/eco.rpt $build/reports/eco_shift.rpt
 set ::clock_tree_built 1
 read_sdc $synth(sdc)
 source $platform/setRC.tcl
@@ -40,9 +40,31 @@ extract_for_timing $platform/$finish(rules)
 report_corners eco
 report_checks -path_delay min -through [get_nets eco2_*] -group_path_count 5 -format end
 report_checks -path_delay max -through [get_nets eco2_*] -group_path_count 5 -format end
+report_check_types -max_slew -max_capacitance -violators
+
+# list the pins of the changed nets over the slew limit, with their places
+set slow [open $build/reports/eco_slow.txt w]
+set changed [open $build/reports/changed_nets.txt]
+set slow_pins 0
+foreach line [split [string trim [read $changed]] \n] {
+    set net [$block findNet [lindex $line 1]]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set slew [get_property [get_pins $name] slew_max]
+        if {$slew > $eco2(slew_limit)} {
+            lassign [$iterm getAvgXY] found x y
+            puts $slow "[$net getName] $name $slew $x $y"
+            incr slow_pins
+        }
+    }
+}
+close $changed
+close $slow
+puts "eco: $slow_pins pins of the changed nets over $eco2(slew_limit) ps of slew"
 read_sdc -mode shift $eco(shift_sdc)
 set_propagated_clock [all_clocks]
 extract_for_timing $platform/$finish(rules)
 report_corners eco_shift
-if {$markers} { error "eco: $markers rule markers in the spliced layout" }
+if {$markers || $slow_pins} { error "eco: $markers rule markers and $slow_pins slow pins in the spliced layout" }
 puts "eco: done"

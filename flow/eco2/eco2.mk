@@ -34,7 +34,7 @@ eco2-synth: $(ECO2_SRC)/rtl/files.f
 # targets would meet the frozen flow's.
 ifneq ($(BUILD),$(ECO2))
 
-.PHONY: eco2-map eco2-rewire eco2-route eco2-layout eco2-finish eco2-gds eco2-views eco2 eco2-image
+.PHONY: eco2-layout eco2-finish eco2-gds eco2-views eco2 eco2-image
 
 ECO2_START := $(ECO1)
 ECO2_SETTINGS := flow/eco2/settings.tcl flow/settings.tcl
@@ -48,51 +48,45 @@ define eco2_stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: eco2 $(@F) changed"; fi
 endef
 
-define eco2_stage
-GCAL_BUILD=$(ECO2) GCAL_START=$(ECO2_START)/final.odb $(LAYOUT) flow/eco2/$(1).tcl > $(ECO2)/$(1).log 2>&1 \
-	|| { tail -20 $(ECO2)/$(1).log; rm -f $@; exit 1; }
-grep '^$(1):' $(ECO2)/$(1).log
-endef
+# logic of the patch on the spare cells, its wiring, routing and check, attempt by attempt
+# The typical Liberty views give the cells' functions, for the search of start logic that the patch can reuse.
+# Each attempt maps the patch, rewires the spares, routes the changed nets with every other net held, splices
+# their wires into the layout and checks it; an attempt that leaves rule markers or slow pins leaves the
+# spares behind them free in the next (flow/eco2/close.py).
+ECO2_FUNCTION_LIBS = $(wildcard $(foreach kind,AO OA INVBUF SIMPLE,$(foreach flavour,LVT SLVT,\
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(kind)_$(flavour)_TT_nldm_2*.lib.gz)))
 
-# logic of the patch on the spare cells, and the spares that take it
-$(ECO2)/map.stamp: FORCE $(ECO2_START)/final.odb
-	$(call eco2_stamp,flow/eco2/patch.txt flow/eco2/spares_map.py $(ECO2_START)/final.v $(ECO2_START)/final.def)
+# Two cells of group 06, beside the register file, have pins one track from those of their neighbours, and
+# with them in use the router left shorts and end-of-line faults there in every round: the output of
+# spare_06_nand2_2 against spare_06_nor2_4, and the inputs A2 and B1 of spare_06_ao22_8 against each other
+# (route_violations.rpt of the trials). The mapping leaves both free.
+ECO2_EXCLUDED_SPARES := spare_06_nand2_2 spare_06_ao22_8
 
-$(ECO2)/map.tcl: $(ECO2)/map.stamp
-	@mkdir -p $(ECO2)/reports
-	python3 flow/eco2/spares_map.py --patch flow/eco2/patch.txt --netlist $(ECO2_START)/final.v \
-		--def $(ECO2_START)/final.def --out $@ --report $(ECO2)/reports/map.rpt --csv $(ECO2)/spares_used.csv \
-		|| { rm -f $@; exit 1; }
+ECO2_MAP = python3 flow/eco2/spares_map.py --patch flow/eco2/patch.txt --netlist $(ECO2_START)/final.v \
+	--def $(ECO2_START)/final.def --out $(ECO2)/map.tcl --report $(ECO2)/reports/map.rpt \
+	--csv $(ECO2)/spares_used.csv $(addprefix --lib=,$(ECO2_FUNCTION_LIBS))
+ECO2_SKELETON = python3 flow/eco2/skeleton.py --start $(ECO2_START)/final.def --changed $(ECO2)/reports/changed_nets.txt \
+	--tech $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef --out $(ECO2)/reports/skeletons.txt
+ECO2_SPLICE = python3 flow/eco2/splice.py --rewired $(ECO2)/rewire.def --rounds $(ECO2)/reports/route_rounds.txt \
+	--changed $(ECO2)/reports/changed_nets.txt --branches $(ECO2)/reports/branches.txt \
+	--skeletons $(ECO2)/reports/skeletons.txt --out $(ECO2)/eco.def
+ECO2_TCL = GCAL_BUILD=$(ECO2) GCAL_START=$(ECO2_START)/final.odb $(LAYOUT)
 
-eco2-map: $(ECO2)/map.tcl
-
-# spares joined to their nets, changed nets sorted
-$(ECO2)/rewire.stamp: FORCE $(ECO2)/map.tcl
-	$(call eco2_stamp,$(ECO2)/map.tcl $(ECO2_START)/final.odb flow/eco2/rewire.tcl $(ECO2_SETTINGS))
-
-$(ECO2)/rewire.def: $(ECO2)/rewire.stamp
-	$(call eco2_stage,rewire)
-
-eco2-rewire: $(ECO2)/rewire.def
-
-# changed nets routed with every other net held, then spliced into the rewired layout
-$(ECO2)/route.stamp: FORCE $(ECO2)/rewire.def
-	$(call eco2_stamp,$(ECO2)/rewire.def flow/eco2/route.tcl flow/eco2/splice.py tools/backend_hooks.tcl $(ECO2_SETTINGS))
-
-$(ECO2)/eco.def: $(ECO2)/route.stamp
-	$(call eco2_stage,route)
-	python3 flow/eco2/splice.py --rewired $(ECO2)/rewire.def --routed $(ECO2)/route_scratch.def \
-		--changed $(ECO2)/reports/changed_nets.txt --branches $(ECO2)/reports/branches.txt --out $@ \
-		|| { rm -f $@; exit 1; }
-
-eco2-route: $(ECO2)/eco.def
-
-# spliced database, its rule check and its timing
-$(ECO2)/eco.stamp: FORCE $(ECO2)/eco.def
-	$(call eco2_stamp,$(ECO2)/eco.def flow/eco2/eco.tcl $(BACKEND_COMMON) $(BACKEND_SDC) constraints/gcal_shift.sdc)
+$(ECO2)/eco.stamp: FORCE $(ECO2_START)/final.odb
+	$(call eco2_stamp,flow/eco2/patch.txt flow/eco2/spares_map.py flow/eco2/rewire.tcl flow/eco2/skeleton.py \
+		flow/eco2/route.tcl flow/eco2/splice.py flow/eco2/eco.tcl flow/eco2/close.py flow/eco2/eco2.mk \
+		$(ECO2_START)/final.v $(ECO2_START)/final.def $(ECO2_START)/final.odb $(BACKEND_COMMON) $(BACKEND_SDC) \
+		constraints/gcal_shift.sdc tools/backend_hooks.tcl $(ECO2_SETTINGS))
 
 $(ECO2)/eco.odb: $(ECO2)/eco.stamp
-	$(call eco2_stage,eco)
+	@mkdir -p $(ECO2)/reports
+	python3 flow/eco2/close.py --build $(ECO2) --map "$(ECO2_MAP)" --rewire "$(ECO2_TCL) flow/eco2/rewire.tcl" \
+		--skeleton "$(ECO2_SKELETON)" --route "$(ECO2_TCL) flow/eco2/route.tcl" --splice "$(ECO2_SPLICE)" \
+		--check "$(ECO2_TCL) flow/eco2/eco.tcl" $(addprefix --exclude=,$(ECO2_EXCLUDED_SPARES)) \
+		|| { rm -f $@; exit 1; }
+	grep -h '^map: [0-9]\|^rewire:\|^route:\|^splice:\|^eco:' $(ECO2)/attempts/*/map.log $(ECO2)/attempts/*/rewire.log \
+		$(ECO2)/attempts/*/route.log $(ECO2)/attempts/*/splice.log $(ECO2)/attempts/*/eco.log | tail -20
+	cat $(ECO2)/reports/close.rpt
 
 eco2-layout: $(ECO2)/eco.odb
 

@@ -50,7 +50,8 @@ puts "rewire: [llength $used] spares, [llength $eco2_pins] spare pins and [lleng
 
 # sort the changed nets
 # A net that loses a pin is routed again on the lower layers, and so is a small one that only gains pins. A
-# start net with wires above them, or with many pins, keeps its wires and gets a branch to its new pins.
+# start net with wires above them, or with many pins, keeps its wires and gets a branch to its new pins. A
+# group's tie net with wires above them is routed again too, and joined to those wires, kept as drawn.
 set top_layer [[[ord::get_db_tech] findLayer $eco2(top_layer)] getRoutingLevel]
 set shape [odb::dbShape]
 set shapes [odb::dbWireShapeItr]
@@ -79,7 +80,13 @@ foreach name [lsort [concat [dict keys $lost] [dict keys $gained]]] {
     if {[info exists done($name)]} continue
     set done($name) 1
     set net [$block findNet $name]
-    if {[highest_level $net] <= $top_layer && ([dict exists $lost $name] || [llength [$net getITerms]] <= $eco2(reroute_pins))} {
+    set level [highest_level $net]
+    if {[string match spare_*_low $name] && $level > $top_layer && ![dict exists $gained $name]} {
+        odb::dbWire_destroy [$net getWire]
+        puts $list "rerouted $name"
+        puts $list "skeleton $name"
+        incr rerouted
+    } elseif {$level <= $top_layer && ([dict exists $lost $name] || [llength [$net getITerms]] <= $eco2(reroute_pins))} {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         puts $list "rerouted $name"
         incr rerouted

@@ -10,3 +10,10 @@ set eco2(time_limit) 1800
 
 # A start net with more pins than this keeps its wires and gets a branch to its new pins.
 set eco2(reroute_pins) 6
+
+# Rounds of routing again the nets that the router left with violations.
+set eco2(repair_rounds) 3
+set eco2(repair_reach) 3.0
+
+# The cells' Liberty limit of transition, in ps, which the check of the spliced layout holds the changed nets to.
+set eco2(slew_limit) 320

@@ -57,9 +57,10 @@ def split_entry(lines, span):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--rewired", required=True)
-    parser.add_argument("--routed", required=True)
+    parser.add_argument("--rounds", required=True, help="list of the DEFs of the routing rounds, in order")
     parser.add_argument("--changed", required=True, help="reports/changed_nets.txt of the rewire stage")
     parser.add_argument("--branches", required=True, help="reports/branches.txt of the route stage")
+    parser.add_argument("--skeletons", required=True, help="reports/skeletons.txt of the route stage")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -70,7 +71,7 @@ def main():
             continue
         if fields[0] in ("new", "rerouted"):
             routed.append(fields[1])
-        elif fields[0] != "tapped":
+        elif fields[0] not in ("tapped", "skeleton"):
             fail(f"unparsed line in {args.changed}: {line.strip()}")
     branches = {}
     for line in open(args.branches):
@@ -78,8 +79,33 @@ def main():
         if fields:
             branches[fields[1]] = fields[0]
 
+    upper = {}
+    name = None
+    for line in open(args.skeletons):
+        kind, _, rest = line.rstrip("\n").partition(" ")
+        if kind == "net":
+            name = rest
+            upper[name] = []
+        elif kind == "wire":
+            upper[name].append(rest)
+        elif kind not in ("pin", "box", "rect", "via"):
+            fail(f"unparsed line in {args.skeletons}: {line.strip()}")
+
     lines, entries = read_entries(args.rewired)
-    scratch_lines, scratch = read_entries(args.routed)
+    # each net takes its wires from the last round that routed it
+    paths = [line.strip() for line in open(args.rounds) if line.strip()]
+    if not paths:
+        fail(f"no routing round listed in {args.rounds}")
+    rounds = [read_entries(path) for path in paths]
+
+    def routed_entry(name):
+        found = None
+        for scratch_lines, scratch in rounds:
+            if name in scratch:
+                _, wires = split_entry(scratch_lines, scratch[name])
+                if wires:
+                    found = wires
+        return found
 
     # vias that the router made
     def vias(text_lines):
@@ -93,26 +119,28 @@ def main():
             elif inside and re.match(r"^\s*-\s+\S+", line):
                 found[line.split()[1]] = line
         return found
-    if set(vias(scratch_lines)) - set(vias(lines)):
-        fail(f"the router made vias that the rewired DEF lacks: {sorted(set(vias(scratch_lines)) - set(vias(lines)))}")
+    for scratch_lines, _ in rounds:
+        if set(vias(scratch_lines)) - set(vias(lines)):
+            fail(f"the router made vias that the rewired DEF lacks: {sorted(set(vias(scratch_lines)) - set(vias(lines)))}")
 
     # new wiring of each changed net and each served start net
     replace = {}
     for name in routed:
-        if name not in entries or name not in scratch:
-            fail(f"changed net {name} is missing from a DEF")
+        if name not in entries:
+            fail(f"changed net {name} is missing from the rewired DEF")
         head, wires = split_entry(lines, entries[name])
         if wires:
             fail(f"changed net {name} still has wires in the rewired DEF")
-        _, new_wires = split_entry(scratch_lines, scratch[name])
+        new_wires = routed_entry(name)
         if not new_wires:
             fail(f"changed net {name} was not routed")
-        replace[name] = f"{head}\n      {new_wires} ;"
+        kept = "".join(f"\n      NEW {piece}" for piece in upper.get(name, []))
+        replace[name] = f"{head}\n      {new_wires}{kept} ;"
     for name, branch in branches.items():
-        if name not in entries or branch not in scratch:
-            fail(f"branch {branch} of {name} is missing from a DEF")
+        if name not in entries:
+            fail(f"start net {name} of branch {branch} is missing from the rewired DEF")
         head, wires = split_entry(lines, entries[name])
-        _, new_wires = split_entry(scratch_lines, scratch[branch])
+        new_wires = routed_entry(branch)
         if not wires or not new_wires:
             fail(f"{name} or its branch {branch} has no wires")
         replace[name] = f"{head}\n      {wires}\n      NEW {new_wires[len('+ ROUTED '):]} ;"
@@ -128,7 +156,8 @@ def main():
     out.extend(lines[position:])
     with open(args.out, "w") as target:
         target.write("\n".join(out))
-    print(f"splice: {len(routed)} changed nets routed, {len(branches)} start nets branched, "
+    print(f"splice: {len(routed)} changed nets routed, {len(upper)} of them joined to their upper wires, "
+          f"{len(branches)} start nets branched, "
           f"{len(entries) - len(replace)} nets copied unchanged")
 
 
