@@ -58,6 +58,13 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# The change draws one new net for each of the 37 spare cells that it uses, and rewires the 33 start nets that
+# gain or lose a pin: the six old next states, the tie nets of the eight groups that give spares and the 19
+# start nets that feed the patch. No other net may be redrawn.
+[[goal]]
+figure = "nets_rerouted"
+max = 70
+
 
 
 # scan is stitched by the layout flow; the RTL ties scan_out low
