@@ -371,3 +371,70 @@ and both together (``resets``, ``regs``), the register map at 0x030, 0x034 and
 insertion and skew (``eco1-clock-report``), the chain order of the new
 synchronizers (``eco1-check-floorplan``, ``eco1-scan-shift``) and the area and
 cell budgets (``runs/eco1.rst``).
+
+Release 1.2 review
+------------------
+
+``IRQ_STATUS`` of release 1.2 and its metal-only change were reviewed like the plan, from the requirements,
+the plan and the change alone, on a first layout of the change. ER2-1 to ER2-5 are its faults; ER2-6 and ER2-7
+come from a reading of release 1.1 before the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 32 28
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covering test or run
+   * - ER2-1
+     - The bench of 1.2 was still that of 1.1: it expected ``ID`` 0x47434C02 and an error at 0x034, and no
+       check read ``IRQ_STATUS``, so a fault in the new logic would pass (high)
+     - The testbench patch of 1.2 adds ``irq_status`` and the new ``ID``, and moves the probe of an unmapped
+       address to 0x03C (0x038 in the pair's bench)
+     - ``irq_status`` and ``regs`` in ``release13``; the test failed on three altered register files
+   * - ER2-2
+     - The accepted read of 0x034 drove six gates over 260 um from one NOR2, 56 fF against a 46 fF limit and
+       over 517 ps of transition against 320, and two start nets that the change extended broke the limit
+       too; the flow checked neither (high)
+     - The mapping reuses start logic, counts each driver's reach, buffers wide and long nets with BUF spares
+       and takes the two groups beside the register file; ``eco.tcl`` fails on any pin of a changed net over
+       320 ps, and the closing loop leaves the spares behind it free
+     - Sign-off electrical of ``gcal_eco2`` in ``release13``; the check failed in three attempts first
+   * - ER2-3
+     - ``eco.tcl`` appended to a stale ``eco_shift.rpt``, whose first line showed a 695 ps setup miss of an
+       earlier layout (low)
+     - Both reports are deleted before the stage writes them
+     - ``reports/eco_shift.rpt`` of ``release13``
+   * - ER2-4
+     - The configuration had no ceiling on ``nets_rerouted`` (low)
+     - A goal of at most 70: one new net for each of the 37 spares used and the 33 start nets that gain or lose
+       a pin
+     - Sign-off goals of ``gcal_eco2`` in ``release13`` (70)
+   * - ER2-5
+     - The interface gave no clearing sequence: a handler that read 0x04 from ``IRQ_STATUS`` and then wrote
+       0x1F to ``STATUS`` would clear an event that fired in between, unseen; nor did it say that the pair's
+       handler reads both copies (low)
+     - The interface tells software to write back the value read from ``IRQ_STATUS`` and to read it in each
+       copy
+     - None, a documentation fault
+   * - ER2-6
+     - Hold at FF fell from 7.6 to 3.7 ps in release 1.1, on the scan input of
+       ``u_sync_count.sync_q[5]``, whose ``apb_clk`` leaf took 24 of 1.1's registers (medium)
+     - The change adds no register or clock load, and none of its six registers is on that leaf; hold at FF
+       is 3.7 ps on the same path
+     - Sign-off slack of ``gcal_eco2`` in ``release13`` (``runs/eco2.rst``)
+   * - ER2-7
+     - The list of spares gave groups and their boxes, but a metal-only change needs each spare's name, type,
+       place and state (medium)
+     - ``doc/spares.rst`` and the hand-off's ``spares.csv`` list every spare with its place, orientation,
+       group, state and the net it drives, generated from the 1.2 layout
+     - ``eco2-check-spares`` in ``release13``; it failed on a copy with one state changed
+
+The review also worked these cases, which held, each with its covering run: every address, write, select,
+enable and reset case of the new decode against the patched RTL (a model of the first map's gates over 99,328
+cases, and the equivalence of the routed netlist in ``release13``), the error flag's 1.1 next state at 0x034,
+the ``ID`` term, reads of 0x034 in core reset and ``COUNT`` errors then (``irq_status``), ``apb_prdata`` 0
+outside the access phase (``regs``), unchanged cells, fill, scan connections and upper layers (sign-off
+frozen), connectivity through a branch's joining pin (sign-off routing and LVS), and the tie of every free
+spare input (``eco2-check-spares``).

@@ -3,22 +3,24 @@ Integrating gcal
 
 ``gcal`` is delivered as a hardened ASAP7 block of 340.20 x 170.10 um that you place sixteen times in a row,
 each copy abutting the next with its east edge on the next copy's west edge. This note gives what you need to
-place, power, clock, time, test and reset the copies of release 1.1. The ports and their behaviour are
+place, power, clock, time, test and reset the copies of release 1.2. The ports and their behaviour are
 specified in the *Placid-GCAL interface*. Unless a figure names another run, it comes from the run
-``release12``, in which ``make signoff`` rebuilt release 1.0, the release-1.1 ECO and the pair from a clean
-checkout of commit d3f4a9b, and the sign-off of release 1.1 ended in SIGNOFF PASS.
+``release13``, in which ``make signoff`` rebuilt releases 1.0, 1.1 and 1.2 and the pair from a clean checkout
+of commit 4fe174f, and the sign-off of each release ended in SIGNOFF PASS.
 
 Release 1.1 is release 1.0 with the LIMIT event added by an ECO on the routed 1.0 layout: no cell of 1.0
 moved, the ports, pins and outline are the same, and the block gained 533 spare cells for later metal-only
-changes. Software tells the two apart by ``ID`` (0x47434C01 for 1.0, 0x47434C02 for 1.1).
+changes. Release 1.2 is release 1.1 with the register ``IRQ_STATUS``, made of 37 of those spares in the metal
+layers alone: every cell, fill included, and every wire on M5 and M6 is that of 1.1. Software tells the
+releases apart by ``ID`` (0x47434C01 for 1.0, 0x47434C02 for 1.1, 0x47434C03 for 1.2).
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view of release 1.1 from the committed scripts and collects them in
-``build/gcal_eco1/handoff``, with a ``MANIFEST`` that gives each file's size and SHA-256 sum and the commit it was
-built from. ``make handoff-1.0`` does the same for release 1.0 in ``build/gcal/handoff``. Nothing in either
-folder is committed.
+``make handoff`` builds every view of release 1.2 from the committed scripts and collects them in
+``build/gcal_eco2/handoff``, with a ``MANIFEST`` that gives each file's size and SHA-256 sum and the commit it was
+built from. ``make handoff-1.1`` does the same for release 1.1 in ``build/gcal_eco1/handoff`` and ``make
+handoff-1.0`` for release 1.0 in ``build/gcal/handoff``. Nothing in these folders is committed.
 
 .. list-table::
    :header-rows: 1
@@ -35,8 +37,8 @@ folder is committed.
    * - timing at SS, TT and FF
      - ``gcal_ss.lib``, ``gcal_tt.lib``, ``gcal_ff.lib``
      - each written in a session with one corner loaded, from the functional constraints without a driving
-       cell, and compared with the macro's own extracted timing (``make eco1-check-liberty``; ``make
-       check-liberty`` for 1.0)
+       cell, and compared with the macro's own extracted timing (``make eco2-check-liberty``; ``make
+       eco1-check-liberty`` and ``make check-liberty`` for 1.1 and 1.0)
    * - netlist
      - ``gcal.v``
      - the routed netlist, scan chains stitched
@@ -48,7 +50,8 @@ folder is committed.
      - both modes as read on the routed tree, so the port budgets name their reference register's clock pin
    * - spare cells
      - ``spares.csv``
-     - release 1.1 only: name, cell, place, orientation and group of each spare cell (see below)
+     - releases 1.1 and 1.2: name, cell, place, orientation and group of each spare cell, and in 1.2 its
+       state and the net it drives (see below)
 
 Placement and abutment
 ----------------------
@@ -173,7 +176,7 @@ counts from the registers' own arrival. Hold at FF has only 3.6 ps to spare, on 
 Test
 ----
 
-Scan shift runs both clocks at 10 ns with ``test_mode`` and ``scan_en`` at 1. In release 1.1 there are 16 chains
+Scan shift runs both clocks at 10 ns with ``test_mode`` and ``scan_en`` at 1. In releases 1.1 and 1.2 there are 16 chains
 on ``core_clk`` (``scan_in[0]`` to ``[15]``) of 902 or 903 flops, chain 7 of 911, and one of 235 flops on
 ``apb_clk`` (``scan_in[16]``). The ECO's 8 new ``core_clk`` registers joined chain 7 and its 26 new
 ``apb_clk`` registers chain 16, each synchronizer's first stage just ahead of its second; release 1.0's chains
@@ -199,8 +202,8 @@ A core reset alone abandons the channels in flight, and the core then asks the r
 configuration again. An APB reset alone stops capture at the next channel boundary until you program the copy
 again. The *Placid-GCAL interface*, section "Resets", gives the cycle timing of each case.
 
-Registers of release 1.1
-------------------------
+Registers of releases 1.1 and 1.2
+---------------------------------
 
 Release 1.1 adds a fifth event, LIMIT: a channel whose status word leaves on ``res_out_*`` with X or Y not
 converged (bit 8 or bit 24 of the status word at 0) counts one, at the same moment as SOLVED.
@@ -209,26 +212,44 @@ converged (bit 8 or bit 24 of the status word at 0) counts one, at the same mome
   through the same crossing as the other counts, with the same error while ``STATUS.CORE_RESET`` is 1.
 * ``STATUS[4]`` is ``LIMIT``, sticky and cleared by writing 1.
 * ``IRQ_ENABLE`` is five bits wide (0 to 31), and ``irq`` is the OR over bits [4:0].
-* ``ID`` reads 0x47434C02.
 
-The *Placid-GCAL interface*, section "Release 1.0", lists every register that differs between the releases and
-what a copy of release 1.0 answers to the new address. Its sections "Register file" and "Resets" give the
-behaviour of the new count and bit, which follow the rules of the four events of 1.0. Read ``ID`` before you
-program ``IRQ_ENABLE`` or read ``COUNT_LIMIT``.
+Release 1.2 adds ``IRQ_STATUS`` at 0x034, read-only in the APB domain: bits [4:0] are ``STATUS[4:0] AND
+IRQ_ENABLE[4:0]``, the others read 0. A read never fails, also while ``STATUS.CORE_RESET`` is 1, and a write
+answers ``apb_pslverr`` with no effect. ``irq`` is 1 exactly when ``IRQ_STATUS`` is not 0, so your interrupt
+handler reads ``IRQ_STATUS`` once a copy and writes the value back to ``STATUS`` to clear what it serves, in
+place of 32 reads of ``STATUS`` and ``IRQ_ENABLE``. ``ID`` reads 0x47434C03.
+
+The *Placid-GCAL interface*, section "Earlier releases", lists every register that differs between the
+releases and what copies of 1.0 and 1.1 answer to the new addresses. Read ``ID`` before you program
+``IRQ_ENABLE`` or read ``COUNT_LIMIT`` or ``IRQ_STATUS``.
 
 Spare cells
 -----------
 
-Release 1.1 holds 533 spare cells for a later change made in the metal layers alone, 0.54% of the 98,060
-cells of release 1.0. They stand in 41 groups of 13 spread over the logic band, each of two DFFHQN flops,
-two NAND2, two NOR2, two inverters, an AO22 (a multiplexer with one of the inverters), an XOR2, a buffer, a
-TIEHI cell and the TIELO cell that holds every input of the group low, the flops' clock pins included. The
-spare cells are dont_touch and on no scan chain, so a flop taken into use needs no chain to be cut again. The
-list of their names, cells and places is *Spare cells of release 1.1* in this folder, generated from the
-routed layout, and the same list is ``spares.csv`` in the hand-off folder. ``make eco1-check-spares`` fails
-if the page no longer matches the layout.
+Release 1.1 placed 533 spare cells for changes made in the metal layers alone, 0.54% of the 98,060 cells of
+release 1.0. They stand in 41 groups of 13 spread over the logic band, each of two DFFHQN flops, two NAND2,
+two NOR2, two inverters, an AO22, an XOR2, a buffer, a TIEHI cell and the TIELO cell that holds every free
+input of the group low, the flops' clock pins included. The spare cells are dont_touch and on no scan chain.
+Release 1.2 uses 37 of them, in groups 03 to 08, 16 and 24, and leaves 455 logic spares free, among them every
+flop and TIEHI cell (``runs/eco2.rst``).
 
-To use a spare, cut its input from the group's ``spare_NN_low`` net and wire it on M2 and above; the group's
+*Spare cells of release 1.2* in this folder lists every spare cell with its name, cell, place, orientation,
+group, state (free, used or tie) and, for a used one, the net it drives. It is generated from the routed
+layout, and the same list is ``spares.csv`` in the hand-off folder; ``make eco2-check-spares`` fails if the
+page no longer matches the layout. *Spare cells of release 1.1* keeps the list of 1.1.
+
+What release 1.2 showed about using them:
+
+* The cells are the kit's smallest, and many start nets near them are driven by small complex gates and
+  flops, which reach about 22 um with a transition under 320 ps. Only group 06 lies that near the register
+  file; groups 05 and 07 lie 35 to 40 um from it. A change far from a group needs its BUF spares, and a
+  signal with several loads needs one.
+* The tie nets of groups 06, 07, 34 and 35 have wires on M5. A change that takes a spare of those groups and
+  must keep M5 routes the tie net again on M2 to M4 and joins it to its M5 wires, as ``flow/eco2/`` does.
+* With most cells of a group in use, the router could not reach some pins beside each other: the output of
+  ``spare_06_nand2_2`` and the inputs of ``spare_06_ao22_8``. Use at most six cells of a group.
+
+To use a spare, cut its input from the group's ``spare_NN_low`` net and wire it on M2 to M4; the group's
 TIEHI cell gives a logic 1. A spare flop joins the clock tree only through a wire to a nearby clock leaf, so
 time its clock arrival against the leaf's sinks before you use it.
 
@@ -240,11 +261,12 @@ Known limits
   upper bounds.
 * The SRAMs have no layout in the GDS. Their LEF pins are checked, and DRC and LVS treat them as black boxes.
 * DRC in sign-off runs on a fifth of the 10 um windows, as the command draws them. ``runs/pair.rst`` lists
-  which windows on the pair's seam were drawn over all seeds and which never were, and ``runs/eco1.rst``
-  which windows holding the ECO's cells were: 68 of 73 over nine draws of release 1.1.
+  which windows on the pair's seam were drawn over all seeds and which never were, ``runs/eco1.rst`` which
+  windows holding 1.1's new and spare cells were (68 of 73 over nine draws), and ``runs/eco2.rst`` which
+  windows that 1.2's new wiring crosses were.
 * The pair's port budgets stay open in sign-off, for the reason given under port timing; flat timing stands
   in.
-* Hold at FF has 3.7 ps to spare in the block of release 1.1 (7.6 ps in 1.0), on the scan input of
-  ``u_regs.u_sync_count.sync_q[5]``, whose ``apb_clk`` leaf took 24 of the ECO's new registers.
-* The ECO's router redrew the wires of 398 start nets whose connections did not change, near the new cells.
-  Their timing is in the views, but a net-by-net comparison of wires with release 1.0 shows them as changed.
+* Hold at FF has 3.7 ps to spare in the block of releases 1.1 and 1.2 (7.6 ps in 1.0), on the scan input
+  of ``u_regs.u_sync_count.sync_q[5]``, whose ``apb_clk`` leaf took 24 of 1.1's new registers.
+* The router of 1.1's ECO redrew the wires of 398 start nets whose connections did not change, near the new
+  cells. Release 1.2 redrew none: its 70 rerouted nets are the new ones and those that gained or lost a pin.

@@ -670,7 +670,11 @@ LIMIT of one channel can appear one ``apb_clk`` cycle apart, in either order,
 and a read between them sees one without the other. ``irq`` is the OR of
 ``STATUS[4:0] AND IRQ_ENABLE[4:0]``, so it is 1 exactly when ``IRQ_STATUS`` is
 not 0, and an interrupt handler learns from one read of ``IRQ_STATUS`` which
-enabled events fired.
+enabled events fired. The handler should then write the value that it read
+back to ``STATUS``: that clears exactly the events it serves, and an event that
+fires after the read stays set and keeps ``irq`` at 1. On ``gcal_pair``, read
+``IRQ_STATUS`` of each copy (0x034 and 0x1034), since ``irq`` is the OR of
+both.
 It is a level in the ``apb_clk`` domain and stays high until software clears
 the bits or their enables.
 

@@ -432,8 +432,10 @@ acknowledged the previous one, and the core loads its shadow registers two
 
 The register map is given in the *Placid-GCAL interface*, section "Register
 file". Release 1.1 adds ``COUNT_LIMIT`` at 0x030 and ``STATUS[4]``, widens
-``IRQ_ENABLE`` to [4:0] and changes ``ID`` to 0x47434C02. Every other register
-keeps its name, width and logic from release 1.0.
+``IRQ_ENABLE`` to [4:0] and changes ``ID`` to 0x47434C02. Release 1.2 adds
+``IRQ_STATUS`` at 0x034, the AND of ``STATUS[4:0]`` and ``IRQ_ENABLE[4:0]``,
+read-only and not backed by the core, and changes ``ID`` to 0x47434C03. Every
+other register keeps its name, width and logic from release 1.0.
 
 
 Memories
@@ -852,6 +854,20 @@ exceptions to the rules above. They serve no function until a later ECO wires
 them in, and their flops stay off the scan chains, since a chain through them
 would have to be cut again when they are used. The floorplan check takes them
 off the chain count by name (``spare_*``).
+
+Release 1.2 is a metal-only change on the routed and filled 1.1 layout: no cell
+is added, removed, moved or resized, and only M1 to M4 and V1 to V3 change. Of
+the start registers, only the read data bits 0 to 4 and the error flag take a
+new next state. Each new next state is written as a gate-level patch over the
+1.1 next state: the error flag's 1.1 next state at 0x034 qualifies the read,
+and an xor with the accepted read turns the error off and a masked status bit
+on, since the 1.1 next states there are 1 and 0. Bit 0 of the new ``ID`` takes
+the start netlist's decode of 0x000 with the APB setup phase. The patch is
+mapped onto the spare cells within the reach of the start nets that feed it,
+long and wide new nets are driven through the groups' BUF spares, and every
+other net is held while the changed nets are routed, so that the router
+redraws no other wire. The routed netlist is proved equal to the synthesized
+patched RTL.
 
 
 
