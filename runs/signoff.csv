@@ -34,16 +34,33 @@ gcal_eco1,solve_128_cycles,134820
 gcal_eco1,synth_cells,86146
 gcal_eco1,timed_endpoints,64128
 gcal_eco1,wire_length_um,744307
+gcal_eco2,bench_channel_overhead_cycles,164
+gcal_eco2,bench_iteration_cycles,1052
+gcal_eco2,bench_x_alone_iteration_cycles,1048
+gcal_eco2,cell_area_um2,14555.2
+gcal_eco2,core_area_um2,56770.4
+gcal_eco2,die_area_um2,57868
+gcal_eco2,excepted_endpoints,412
+gcal_eco2,exceptions,24
+gcal_eco2,hold_slack_ns,0.003716
+gcal_eco2,max_delays_ns,0.7407
+gcal_eco2,period_ns,0.7407
+gcal_eco2,power_mw,147.317
+gcal_eco2,setup_slack_ns,0.027698
+gcal_eco2,solve_128_cycles,134820
+gcal_eco2,synth_cells,86777
+gcal_eco2,timed_endpoints,64128
+gcal_eco2,wire_length_um,747028
 gcal_pair,cell_area_um2,124.047
 gcal_pair,core_area_um2,127483
 gcal_pair,die_area_um2,127483
 gcal_pair,excepted_endpoints,152
 gcal_pair,exceptions,12
-gcal_pair,hold_slack_ns,-0.302959
+gcal_pair,hold_slack_ns,-0.302563
 gcal_pair,max_delays_ns,0.7407
 gcal_pair,period_ns,0.7407
-gcal_pair,power_mw,295.333
-gcal_pair,setup_slack_ns,-0.341197
+gcal_pair,power_mw,295.365
+gcal_pair,setup_slack_ns,-0.339483
 gcal_pair,synth_cells,40
 gcal_pair,timed_endpoints,2050
-gcal_pair,wire_length_um,41408
+gcal_pair,wire_length_um,41389.6
