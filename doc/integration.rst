@@ -73,7 +73,7 @@ pair's finish stage does, so that extraction annotates it.
    :width: 480
    :alt: a 24 x 12 um window on the seam, with two M6 strap pairs and the stream pins crossing it
 
-The pictures show the routed pair of ``release12`` (release 1.1 copies) without the grid above M6, and a
+The pictures show the routed pair of ``release13`` (release 1.2 copies) without the grid above M6, and a
 window 24 um wide and 12 um high on its seam, where two M6 strap pairs and the stream pins on every second
 track cross from one copy to the next (``make pair-image``).
 
@@ -110,7 +110,7 @@ Clocks
 the block's own clock insertion in every arc and in their clock tree path groups, so balance your tree to the
 block's clock pins with that latency in mind.
 
-.. list-table:: core_clk inside the block of release 1.1, extracted (``make eco1-clock-report``)
+.. list-table:: core_clk inside the block of release 1.2, extracted (``make eco2-clock-report``)
    :header-rows: 1
 
    * - corner
@@ -119,19 +119,20 @@ block's clock pins with that latency in mind.
      - skew
    * - SS
      - 289.6 ps
-     - 264.0 ps
+     - 264.1 ps
      - 44.2 ps
    * - TT
-     - 212.4 ps
-     - 193.5 ps
+     - 212.5 ps
+     - 193.6 ps
      - 33.6 ps
    * - FF
-     - 170.8 ps
-     - 153.8 ps
-     - 29.5 ps
+     - 171.3 ps
+     - 153.9 ps
+     - 30.0 ps
 
 The specification allows 380 ps of insertion and 60 ps of skew. The ECO added 8 sinks to ``core_clk`` (14,475
-in all), which moved insertion by at most 1.8 ps and skew by 1.6 ps from release 1.0. The 275 registers on the
+in all), which moved insertion by at most 2.3 ps and skew by 2.1 ps from release 1.0. Release 1.2 changed no
+clock wire. The 275 registers on the
 stream ports stand within 18.0 ps of the mean arrival at SS, so the copies' port timing follows the mean.
 
 Port timing
@@ -151,24 +152,24 @@ gives:
      - setup across the seam
      - hold across the seam
    * - SS
-     - +7.9 ps
-     - +13.5 ps
-     - +228.7 ps
-     - +178.6 ps
+     - +5.0 ps
+     - +13.4 ps
+     - +227.9 ps
+     - +179.8 ps
    * - TT
      - +85.3 ps
-     - +10.0 ps
-     - +361.6 ps
-     - +133.4 ps
+     - +9.9 ps
+     - +360.9 ps
+     - +134.2 ps
    * - FF
-     - +128.9 ps
+     - +128.1 ps
      - +3.6 ps
-     - +434.3 ps
-     - +103.5 ps
+     - +433.7 ps
+     - +104.2 ps
 
 A top whose registers all lie inside the copies has no register of its own to count port budgets from. The
 sign-off command then counts them from the clock's source edge, and the copies' arcs, which carry their own
-insertion, miss by about 341 ps of setup and 303 ps of hold at SS. Time such a top flat instead, with both
+insertion, miss by about 340 ps of setup and 303 ps of hold at SS. Time such a top flat instead, with both
 copies' netlists and each copy's parasitics read by instance path, as ``make pair-flat-timing`` does. That
 counts from the registers' own arrival. Hold at FF has only 3.6 ps to spare, on a scan path inside a copy's
 ``apb_clk`` domain, so keep the copies' clock pins, ``apb_clk`` too, within a few picoseconds of each other.
