@@ -339,3 +339,135 @@ Not run or still open
   other five were never checked by the deck (``eco1.rst``).
 * The SRAM views are typical only, so the slack through SRAM arcs, the drops and the power are estimates.
 * The ECO's rebuild was not compared byte for byte with an earlier build of the same commit.
+
+Release 1.2
+===========
+
+Release 1.2 is commit 4fe174f. Run ``release13`` cloned it afresh, linked ``build/`` to an empty folder and ran
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` with an empty ``HOME``. It rebuilt release 1.0 from the RTL to
+GDS, the ECO of release 1.1 on it, the metal-only change of release 1.2 on that, the release-1.2 hand-off
+folder and the pair on the 1.2 views, ran the sign-off command on each and then every own check, and ended
+with::
+
+    signoff: summary
+    gcal: SIGNOFF PASS gcal: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    gcal_eco1: SIGNOFF PASS gcal_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    gcal_eco2: SIGNOFF PASS gcal_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    gcal_pair: SIGNOFF OPEN gcal_pair (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt, goals, faults, record
+    check-route: PASS
+    check-floorplan: PASS
+    check-liberty: PASS
+    clock-report: PASS
+    equivalence-final: PASS
+    reset-x: PASS
+    scan-shift: PASS
+    eco1-check-route: PASS
+    eco1-check-floorplan: PASS
+    eco1-check-liberty: PASS
+    eco1-clock-report: PASS
+    eco1-equivalence: PASS
+    eco1-reset-x: PASS
+    eco1-scan-shift: PASS
+    eco1-check-spares: PASS
+    eco2-check-route: PASS
+    eco2-check-liberty: PASS
+    eco2-clock-report: PASS
+    eco2-equivalence: PASS
+    eco2-reset-x: PASS
+    eco2-scan-shift: PASS
+    eco2-check-spares: PASS
+    pair-flat-timing: PASS
+    pair-check-seam: PASS
+    signoff: every sign-off verdict and own check as required
+
+The whole make took 2 hours 8 minutes (7,655 s). For part of it the machine also ran six single DRC draws of
+release 1.2 at three jobs each and, from its last half hour, a dry run of the CI script, so the figure is
+longer than the make alone would take. That dry run, of commit b12ebe8 from a fresh clone with an empty
+``HOME`` and only the system folders on ``PATH``, passed ``make check`` in 37 minutes 47 seconds, with the
+function checks, mutants included, and the layout stages of release 1.2. The closing loop of release 1.2 repeated the attempts of the trial
+build: four, the fourth clean, and the final DEF equals the trial's line for line but for its header.
+
+Release 1.2
+-----------
+
+The sign-off of ``gcal_eco2`` passed every check, frozen and goals included::
+
+    PASS  frozen       9 of 9 items passed, 422 s
+    PASS  electrical   13 of 13 items passed, 587 s
+    PASS  goals        8 of 8 items passed, 0 s
+    figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=70 power_mw=147.32
+             setup_slack_ns=0.027698 hold_slack_ns=0.003716 placed_cells=98788 cell_area_um2=14555
+    SIGNOFF PASS gcal_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``signoff run signoff/gcal_eco2.toml --release`` on the same build (eight jobs, 29 minutes, started while the
+make ran its own checks) ended in the same way, with the record check comparing the figures just written::
+
+    PASS  frozen       9 of 9 items passed, 347 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS gcal_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Power and drop: 147.3 mW at TT, 75.7 mW of it in the SRAMs at their Liberty views, and a static drop of 0.38%
+on VDD and 0.46% on VSS, as in release 1.1; both are upper bounds, for the reason given there. The change,
+its counts, slack before and after, clock and frozen check are in ``eco2.rst``. The clock trees are those of
+1.1: ``make eco2-clock-report`` gives 289.6, 212.5 and 171.3 ps of insertion and 44.2, 33.6 and 30.0 ps of
+skew at SS, TT and FF over 14,475 ``core_clk`` sinks. The Liberty views agree with the macro's own extracted
+timing within 2.63%, 1.46% and 1.09% at SS, TT and FF (``make eco2-check-liberty``).
+
+Releases 1.1 and 1.0 in the same run
+------------------------------------
+
+``gcal_eco1`` and ``gcal`` signed off with the figures of ``release12``. On the same build, ``make
+handoff-1.1 handoff-1.0`` wrote the views of both releases. The 1.1 netlist, LEF, Liberty views at SS, TT and
+FF, parasitics, both SDC files and ``spares.csv`` have the sizes and SHA-256 sums of ``release12``'s 1.1
+manifest, and the 1.0 files those of ``release1``'s; each GDS has the same size and another sum, since the
+merge writes time stamps. Releases 1.1 and 1.0 thus still build from release 1.2's commit, with ``make eco1
+handoff-1.1`` and ``make finish gds views handoff-1.0``.
+
+The pair
+--------
+
+The pair, built on the 1.2 views, passed every check but its port budgets, the open item of
+``signoff/pending``: -339.5 ps setup and -302.6 ps hold at SS. ``electrical`` passed (worst slew 0.240 ns at
+SS). It drew 295.4 mW (each copy at the macro's 147.3 mW) and dropped 0.33% on VDD and 0.35% on VSS in its
+grid. Flat timing of both copies::
+
+    flat: ss setup WNS 5.0 ps, hold WNS 13.4 ps over the whole pair
+    flat: tt setup WNS 85.3 ps, hold WNS 9.9 ps over the whole pair
+    flat: ff setup WNS 128.1 ps, hold WNS 3.6 ps over the whole pair
+
+and the seam check passed: 64 of 64 straps and 275 of 275 stream outputs meet their twins. Setup at SS is
+2.9 ps below ``release12``'s, with the pair's own layout built afresh on the new views; it is not signed off.
+
+Hand-off views of release 1.2
+-----------------------------
+
+``make handoff`` wrote ``build/gcal_eco2/handoff`` with this manifest::
+
+    # gcal release 1.2 hand-off views, written by make
+    # commit 4fe174f2121c1409e519b96a7a87632fbefbde7c
+    gcal.gds 165045906 c24bda3f85e35571d8ab39d2dd9c0f9cde9a3a3bce3bb128b1fc774c5d0a865d
+    gcal.lef 114533 f77efa93a0bc27c0a52f8eb51e967b5ee638b8b84969d90c8ed9af0baf391a6b
+    gcal.v 12386924 8f8cb24fdca304347cfb3eee5701c2b198b16ca9a4f01cf090c41846fefbcf43
+    gcal_ff.lib 1739416 f1eaf73d21bedb37116b40f592b203f88100c28b0ed2685626a8dd8ccfdfc326
+    gcal_ff.spef 127617710 2221b7595052e4242649ae0a0f6a78b46827115775efba369fdbbe186d693ff1
+    gcal_func.sdc 284358 513ef6924cc2366239ce982413c86f2f05f514e03298d1728b1bc2399429b3d3
+    gcal_shift.sdc 293290 822332e4ed7e8d3783939c768135c55bb3baea60de0971e0bd927265736d4a47
+    gcal_ss.lib 1808799 b0693b86d49f49c4af6ec4a8d50c992a4e179148ec861788e1efc496b7c911f2
+    gcal_ss.spef 127617710 2221b7595052e4242649ae0a0f6a78b46827115775efba369fdbbe186d693ff1
+    gcal_tt.lib 1775442 393cdc1842e4a1e4de42f8bce1c02d1b2029fde39c3b49ed5c8fc1b6df55d518
+    gcal_tt.spef 127617710 2221b7595052e4242649ae0a0f6a78b46827115775efba369fdbbe186d693ff1
+    spares.csv 33729 76e98f8552d4d068f45502f274032836f57988c975c896b3f55a7221da33562a
+
+The LEF holds the same lines as release 1.1's, with the supply pins listed first, since the release-1.2
+database was read from a DEF.
+
+Not run or still open
+---------------------
+
+* The pair is not signed off, for the reason in ``signoff/pending``; flat timing stands in.
+* Hold at FF has 3.7 ps to spare in the block (3.6 ps flat in the pair), as in release 1.1.
+* DRC ran on a fifth of each die's windows as drawn; seven draws on the layout of 1.2 reached 40 of the 42
+  windows that its new wiring crosses, and (9, 1) and (13, 1) were never checked by the deck (``eco2.rst``).
+* The SRAM views are typical only, so the slack through SRAM arcs, the drops and the power are estimates.
+* No test exercises the free spares or the spare flops.

@@ -306,6 +306,51 @@ fill; the 20 SRAMs add 25,111.2 um2.
      - 98,788
      - 14,555
 
+   * - ``eco2a``
+     - 520890f
+     - first map of release 1.2 on ``release12``'s build, sign-off of ``gcal_eco2``: frozen, DRC, LVS, routing
+       and equivalence pass, electrical fails on 45 pins over 320 ps at SS, bench on the 1.1 testbench
+     - +27.6
+     - 0
+     - +3.7
+     - 0
+     - 0 (DRC and LVS pass)
+     - 98,788
+     - 14,555
+   * - ``eco2b``
+     - 0dc7e80
+     - the closing flow of release 1.2 on ``release12``'s build, sign-off of ``gcal_eco2``: every check passes
+       but the record, which had no row yet
+     - +27.7
+     - 0
+     - +3.7
+     - 0
+     - 0 (DRC and LVS pass)
+     - 98,788
+     - 14,555
+   * - ``eco2drc1`` to ``eco2drc6``
+     - 0dc7e80
+     - sign-off DRC of ``eco2b``'s layout with seeds 1 to 6: each passes; with the sign-off's own draw they reach
+       40 of the 42 windows that the change's wiring crosses (``eco2.rst``)
+     -
+     -
+     -
+     -
+     - 0
+     - 98,788
+     - 14,555
+   * - ``release13``
+     - 4fe174f
+     - clean checkout, ``make signoff``: releases 1.0, 1.1 and 1.2 PASS, pair OPEN on its port budgets alone,
+       every own check passes; ``signoff run signoff/gcal_eco2.toml --release`` on the same build: SIGNOFF PASS
+     - +27.7 (pair ports -339.5; flat +5.0)
+     - 0
+     - +3.7 (pair ports -302.6; flat +3.6)
+     - 0
+     - 0 (DRC and LVS pass at both levels)
+     - 98,788
+     - 14,555
+
 Records: ``lanes.rst``, ``place.rst``, ``bench.rst``, ``route.rst``, ``signoff.rst``, ``ir.rst``, ``pair.rst``,
-``liberty.rst``, ``release.rst``, ``eco1.rst``. ``signoff.csv`` is written by the sign-off command's ``--record``
-option, last by ``release12``.
+``liberty.rst``, ``release.rst``, ``eco1.rst``, ``eco2.rst``. ``signoff.csv`` is written by the sign-off
+command's ``--record`` option, last by ``release13``.
