@@ -51,3 +51,7 @@ set gds(cells) {asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds}
 
 # views
 set views(sdc) constraints/gcal_func.sdc
+
+# level settings
+# A level built from other sources, such as release 2.0, names a file that changes some of the rows above.
+if {[info exists ::env(GCAL_LEVEL_SETTINGS)]} { source $::env(GCAL_LEVEL_SETTINGS) }

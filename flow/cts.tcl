@@ -57,7 +57,9 @@ set_wire_rc -clock -layer $cts(wire_layer)
 # on the clock net, the SRAMs would get a macro tree of their own, clocked well before the registers that
 # read and write them. Taken off and hung on the nearest leaf or branch after the tree, the far SRAMs came
 # 60 to 90 ps late at the slow corner, over the skew limit.
+# An SRAM whose clock is gated has its clock gate for that cell, moved beside the pin instead.
 set index 0
+set gated 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set pin [$inst findITerm $cts(sram_clock_pin)]
@@ -65,12 +67,19 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set outward [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
     set location [list [expr {$x / double($dbu) + $outward * $cts(sram_buffer_offset)}] [expr {$y / double($dbu)}]]
+    set driver ""
+    foreach iterm [[$pin getNet] getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} {
+        $driver setLocation [expr {round([lindex $location 0] * $dbu)}] [expr {round([lindex $location 1] * $dbu)}]
+        incr gated
+        continue
+    }
     insert_buffer -buffer_cell $cts(sram_buffer) -load_pins [get_pins [$inst getName]/$cts(sram_clock_pin)] \
         -location $location -buffer_name clkbuf_sram_$index -net_name clknet_sram_$index
     incr index
 }
 detailed_placement
-puts "cts: $index SRAM clock pins moved behind buffers of their own"
+puts "cts: $index SRAM clock pins moved behind buffers of their own, $gated SRAM clock gates moved beside their pins"
 
 # build the trees
 # The builder takes every clock net from the ports down, the four gated nets and the SRAM branches

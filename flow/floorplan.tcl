@@ -36,6 +36,11 @@ set margin $floorplan(core_margin)
 set core_need [expr {$cell_area / $floorplan(utilization)}]
 set height [expr {(6 * $margin + sqrt(36 * $margin * $margin - 8 * (4 * $margin * $margin - $core_need))) / 4}]
 set rows [expr {int(ceil(($height - 2 * $margin) / $row_height))}]
+
+# keep a released outline
+# A level that replaces an earlier release gives that release's row count, so that the die, the core and
+# every pin stay where the chip expects them whatever its own cells take.
+if {[info exists floorplan(rows)]} { set rows $floorplan(rows) }
 set height [expr {$rows * $row_height + 2 * $margin}]
 set width [expr {$height / $floorplan(aspect)}]
 set core_sites [expr {int(round(($width - 2 * $margin) / $site_width))}]

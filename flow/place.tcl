@@ -3,7 +3,7 @@
 source flow/libraries.tcl
 source flow/port_buffers.tcl
 set build $::env(GCAL_BUILD)
-read_db $build/stitch.odb
+read_db $build/[expr {[info exists ::env(GCAL_PLACE_INPUT)] ? $::env(GCAL_PLACE_INPUT) : "stitch"}].odb
 read_sdc $synth(sdc)
 source $design(platform)/setRC.tcl
 set_routing_layers -signal $floorplan(min_layer)-$floorplan(max_layer) -clock $floorplan(min_layer)-$floorplan(max_layer)
@@ -14,8 +14,15 @@ set_dont_use $place(dont_use)
 # one load there.
 buffer_ports -inputs -outputs
 
+# hold the spare groups where their stage put them
+set spare_cells [lmap inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} { set inst } else continue
+}]
+foreach inst $spare_cells { $inst setPlacementStatus FIRM }
+
 # place for timing
 global_placement -timing_driven -incremental -density $place(density) -random_seed $place(seed) -skip_io
+foreach inst $spare_cells { $inst setPlacementStatus PLACED }
 
 # return the port buffers to their pins
 # Global placement pulls a port buffer toward its logic. Put it back beside its pin, so that the port net stays

@@ -66,3 +66,7 @@ set report(paths) 5
 set report(lane) {*u_lane*}
 set report(update) {*u_update* *u_recip*}
 set report(broadcast) {*u_bcast*}
+
+# level settings
+# A level built from other sources, such as release 2.0, names a file that changes some of the rows above.
+if {[info exists ::env(GCAL_LEVEL_SETTINGS)]} { source $::env(GCAL_LEVEL_SETTINGS) }
