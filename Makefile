@@ -13,6 +13,7 @@ include flow/backend.mk
 include flow/pair/pair.mk
 include flow/eco1/eco1.mk
 include flow/eco2/eco2.mk
+include flow/gcal2/gcal2.mk
 include flow/liberty.mk
 
 .PHONY: all synth floorplan pdn scan place early check-floorplan equivalence equivalence-final check-route image clean FORCE
@@ -87,11 +88,14 @@ $(BUILD)/stitch.odb: $(BUILD)/stitch.stamp
 	grep '^stitch:' $(BUILD)/stitch.log
 
 # timing-driven placement, repair and legalization, with reports
-$(BUILD)/place.stamp: FORCE $(BUILD)/stitch.odb
-	$(call stamp,$(BUILD)/stitch.odb flow/place.tcl flow/port_buffers.tcl flow/report.tcl,design synth floorplan place report)
+# PLACE_INPUT names the stage that it starts from: the stitch, or a level's spare cells.
+PLACE_INPUT ?= stitch
+
+$(BUILD)/place.stamp: FORCE $(BUILD)/$(PLACE_INPUT).odb
+	$(call stamp,$(BUILD)/$(PLACE_INPUT).odb flow/place.tcl flow/port_buffers.tcl flow/report.tcl,design synth floorplan place report)
 
 $(BUILD)/place.odb: $(BUILD)/place.stamp
-	GCAL_BUILD=$(BUILD) $(LAYOUT) flow/place.tcl > $(BUILD)/place.log 2>&1 || { tail -20 $(BUILD)/place.log; exit 1; }
+	GCAL_BUILD=$(BUILD) GCAL_PLACE_INPUT=$(PLACE_INPUT) $(LAYOUT) flow/place.tcl > $(BUILD)/place.log 2>&1 || { tail -20 $(BUILD)/place.log; exit 1; }
 	GCAL_BUILD=$(BUILD) GCAL_STAGE=place $(LAYOUT) flow/report.tcl > $(BUILD)/report.log 2>&1 || { tail -20 $(BUILD)/report.log; exit 1; }
 	cat $(BUILD)/reports/place.rpt
 

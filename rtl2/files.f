@@ -19,3 +19,4 @@ rtl2/gcal_bcast.sv
 rtl2/gcal_seq.sv
 rtl2/gcal_result.sv
 rtl2/gcal.sv
+rtl2/gcal_pair.sv

@@ -1,0 +1,23 @@
+# Placid-GCAL release 2.0 settings
+
+# floorplan
+# Release 2.0 replaces release 1.2 in the chip, so it keeps that outline and with it every pin.
+set floorplan(rows) 622
+
+# spare cells
+# Release 1.2 found the kit's smallest cells too weak and too far from the register file for a change there,
+# so each group holds cells of twice to six times the drive, and the groups stand at the control logic of
+# each unit: four at the register file and at the sequencer, two at each other unit, one at each lane, and
+# the rest on a grid over the logic band. Every input is tied low by the group's own tie cell.
+set spares(group) {
+    DFFHQNx2_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L NAND2x2_ASAP7_75t_L NAND2x2_ASAP7_75t_L NOR2x2_ASAP7_75t_L
+    NOR2x2_ASAP7_75t_L INVx3_ASAP7_75t_L INVx3_ASAP7_75t_L AO22x2_ASAP7_75t_L XOR2x2_ASAP7_75t_L
+    AOI21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_L TIEHIx1_ASAP7_75t_L
+}
+set spares(tie) TIELOx1_ASAP7_75t_L
+set spares(units) {
+    u_regs 4 u_seq 4 u_load 2 u_result 2 u_update 2 u_bcast 2 u_visbuf 2
+    g_pol[0].g_lane[0] 1 g_pol[0].g_lane[1] 1 g_pol[0].g_lane[2] 1 g_pol[0].g_lane[3] 1
+    g_pol[1].g_lane[0] 1 g_pol[1].g_lane[1] 1 g_pol[1].g_lane[2] 1 g_pol[1].g_lane[3] 1
+}
+set spares(grid) 8
