@@ -176,6 +176,7 @@ module gcal #(
     .apb_rst            (apb_rst),
     .core_clk           (core_clk),
     .core_rst           (core_rst),
+    .test_mode          (test_mode),
     .apb_psel           (apb_psel),
     .apb_penable        (apb_penable),
     .apb_pwrite         (apb_pwrite),
@@ -244,6 +245,7 @@ module gcal #(
   // Connect the visibility buffer
   gcal_visbuf #(.LANES(LANES)) u_visbuf (
     .clk           (core_clk),
+    .test_mode     (test_mode),
     .wr_en         (vis_wr_en),
     .wr_sram       (vis_wr_sram),
     .wr_addr       (vis_wr_addr),
@@ -259,6 +261,7 @@ module gcal #(
   gcal_bcast u_bcast (
     .clk             (core_clk),
     .rst             (core_rst),
+    .test_mode       (test_mode),
     .rst_pin_n       (core_rst_n),
     .tok_valid       (tok_valid),
     .tok_q           (tok_q),
@@ -282,6 +285,7 @@ module gcal #(
   gcal_seq #(.LANES(LANES)) u_seq (
     .clk                (core_clk),
     .rst                (core_rst),
+    .test_mode          (test_mode),
     .rst_pin_n          (core_rst_n),
     .slot               (slot),
     .cfg_iter_limit     (cfg_iter_limit),
@@ -373,6 +377,7 @@ module gcal #(
       gcal_lane u_lane (
         .clk        (lane_clk[pol]),
         .rst        (core_rst),
+        .test_mode  (test_mode),
         .in_valid   (lane_valid[L]),
         .in_first   (lane_first),
         .in_last    (lane_last),
@@ -399,6 +404,7 @@ module gcal #(
   gcal_update u_update (
     .clk            (update_clk),
     .rst            (core_rst),
+    .test_mode      (test_mode),
     .ratio          (ratio),
     .abandon        (abandon),
     .job_valid      (job_valid),
@@ -427,6 +433,7 @@ module gcal #(
   gcal_result u_result (
     .clk           (core_clk),
     .rst           (core_rst),
+    .test_mode     (test_mode),
     .slot          (slot),
     .res_in_valid  (res_in_valid),
     .res_in_chan   (res_in_chan),

@@ -3,6 +3,7 @@
 module gcal_bcast (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_mode,
   // The checks also wait for the reset pin, because rst is not yet defined
   // in the cycles before the first reset reaches the synchronizer.
   input  logic         rst_pin_n,
@@ -52,6 +53,7 @@ module gcal_bcast (
   logic [3:0]   first_round;
 
   logic [255:0] word;
+  logic         word_clk;
   logic [1:0][31:0] w_s2;
   logic [1:0][31:0] w_s3;
   logic [1:0][31:0] w_s4;
@@ -88,12 +90,13 @@ module gcal_bcast (
   end
 
   gcal_sram_64x256 u_sram (
-    .clk   (clk),
-    .ce    (sram_ce),
-    .we    (sram_we),
-    .addr  (sram_addr),
-    .wdata (sram_wdata),
-    .rdata (rd_data)
+    .clk       (clk),
+    .test_mode (test_mode),
+    .ce        (sram_ce),
+    .we        (sram_we),
+    .addr      (sram_addr),
+    .wdata     (sram_wdata),
+    .rdata     (rd_data)
   );
 
   // Delay the token to the SRAM output and on to the lanes
@@ -118,9 +121,15 @@ module gcal_bcast (
   end
 
   // Hold the 256-bit word for its four elements
-  always_ff @(posedge clk) begin
-    if (read_s1)
-      word <= rd_data;
+  gcal_clkgate u_word_gate (
+    .clk       (clk),
+    .enable    (read_s1),
+    .test_mode (test_mode),
+    .gated_clk (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word <= rd_data;
   end
 
   // Select each token's element as its word arrives: element 0 straight from the SRAM
@@ -199,6 +208,8 @@ module gcal_bcast (
 
   for (genvar pol = 0; pol < 2; pol++) begin : g_energy
     logic [39:0] total;
+    logic accumulator_clk;
+    logic energy_clk;
 
     gcal_prefix_add #(.WIDTH(40)) u_add (
       .a    (accumulator[pol] & {40{!first_s4}}),
@@ -208,15 +219,34 @@ module gcal_bcast (
       .cout ()
     );
 
-    always_ff @(posedge clk) begin
-      if (rst) begin
+    // Gate the accumulator
+    gcal_clkgate u_accumulator_gate (
+      .clk       (clk),
+      .enable    (rst | valid_s4[pol] & first_round[3]),
+      .test_mode (test_mode),
+      .gated_clk (accumulator_clk)
+    );
+
+    always_ff @(posedge accumulator_clk) begin
+      if (rst)
         accumulator[pol] <= 40'd0;
-        energy[pol] <= 40'd0;
-      end else if (valid_s4[pol] && first_round[3]) begin
+      else
         accumulator[pol] <= total;
-        if (last_s4)
-          energy[pol] <= total;
-      end
+    end
+
+    // Gate the energy register
+    gcal_clkgate u_energy_gate (
+      .clk       (clk),
+      .enable    (rst | valid_s4[pol] & first_round[3] & last_s4),
+      .test_mode (test_mode),
+      .gated_clk (energy_clk)
+    );
+
+    always_ff @(posedge energy_clk) begin
+      if (rst)
+        energy[pol] <= 40'd0;
+      else
+        energy[pol] <= total;
     end
   end
 

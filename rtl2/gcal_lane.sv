@@ -3,6 +3,7 @@
 module gcal_lane (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_mode,
   input  logic        in_valid,
   input  logic        in_first,
   input  logic        in_last,
@@ -39,7 +40,20 @@ module gcal_lane (
   always_ff @(posedge clk) begin
     entry_v <= in_v;
     entry_w <= in_w;
-    if (in_valid && in_own) own_wsq <= in_wsq;
+  end
+
+  // gate the own |w|^2
+  logic own_wsq_clk;
+
+  gcal_clkgate u_own_wsq_gate (
+    .clk       (clk),
+    .enable    (in_valid & in_own),
+    .test_mode (test_mode),
+    .gated_clk (own_wsq_clk)
+  );
+
+  always_ff @(posedge own_wsq_clk) begin
+    own_wsq <= in_wsq;
   end
 
   // partial products of the four real products
@@ -200,8 +214,18 @@ module gcal_lane (
     else out_valid <= term_valid & term_last;
   end
 
-  always_ff @(posedge clk) begin
-    if (entry_last) out_wpp <= own_wsq;
+  // gate the row's own |w|^2
+  logic out_wpp_clk;
+
+  gcal_clkgate u_out_wpp_gate (
+    .clk       (clk),
+    .enable    (entry_last),
+    .test_mode (test_mode),
+    .gated_clk (out_wpp_clk)
+  );
+
+  always_ff @(posedge out_wpp_clk) begin
+    out_wpp <= own_wsq;
   end
 
   assign out_num_re = acc_re;

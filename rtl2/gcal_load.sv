@@ -198,23 +198,37 @@ module gcal_load (
     if (rst) begin
       table_copies <= 6'd0;
       table_busy <= 1'b0;
-      table_step <= 7'd0;
-      table_count <= 5'd0;
     end else if (table_copies != copies_taken) begin
       table_copies <= copies_taken;
       table_busy <= 1'b0;
+    end else if (table_busy) begin
+      if (table_step == 7'd95)
+        table_busy <= 1'b0;
+    end else if (!tables_ready) begin
+      table_busy <= 1'b1;
+    end
+  end
+
+  // Gate the build count
+  logic build_clk;
+
+  gcal_clkgate u_build_gate (
+    .clk       (clk),
+    .enable    (rst || table_copies != copies_taken || table_busy),
+    .test_mode (test_mode),
+    .gated_clk (build_clk)
+  );
+
+  always_ff @(posedge build_clk) begin
+    if (rst || table_copies != copies_taken) begin
       table_step <= 7'd0;
       table_count <= 5'd0;
-    end else if (table_busy) begin
+    end else begin
       table_step <= table_step + 7'd1;
       if (table_count + 5'd1 == table_copies[4:0] || table_copies == 6'd1)
         table_count <= 5'd0;
       else
         table_count <= table_count + 5'd1;
-      if (table_step == 7'd95)
-        table_busy <= 1'b0;
-    end else if (!tables_ready) begin
-      table_busy <= 1'b1;
     end
   end
 
@@ -243,13 +257,36 @@ module gcal_load (
         mid_running <= add_mod(mid_running, mid_step, table_copies);
         high_running <= add_mod(high_running, high_step, table_copies);
       end
-      if (table_step < 7'd94)
-        hit <= {table_count == copy_id, hit[93:1]};
-      if (table_step >= 7'd16 && table_step < 7'd48) begin
-        mid_table <= {mid_running, mid_table[31:1]};
-        high_table <= {high_running, high_table[31:1]};
-      end
     end
+  end
+
+  // Gate the hits
+  logic hit_clk;
+
+  gcal_clkgate u_hit_gate (
+    .clk       (clk),
+    .enable    (table_busy && table_step < 7'd94),
+    .test_mode (test_mode),
+    .gated_clk (hit_clk)
+  );
+
+  always_ff @(posedge hit_clk) begin
+    hit <= {table_count == copy_id, hit[93:1]};
+  end
+
+  // Gate the tables
+  logic table_clk;
+
+  gcal_clkgate u_table_gate (
+    .clk       (clk),
+    .enable    (table_busy && table_step >= 7'd16 && table_step < 7'd48),
+    .test_mode (test_mode),
+    .gated_clk (table_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
+    mid_table <= {mid_running, mid_table[31:1]};
+    high_table <= {high_running, high_table[31:1]};
   end
 
   // Fold the channel number into a value below 94 with the same residue, one stage after
@@ -280,9 +317,18 @@ module gcal_load (
     l1_word <= fwd_word;
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (fwd_valid)
-      l1_data <= fwd_data;
+  // Gate the staged word
+  logic stage_clk;
+
+  gcal_clkgate u_stage_gate (
+    .clk       (gated_clk),
+    .enable    (fwd_valid),
+    .test_mode (test_mode),
+    .gated_clk (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    l1_data <= fwd_data;
   end
 
   // Resolve a pending word 0 with its ownership, then check the word in this stage
@@ -324,7 +370,6 @@ module gcal_load (
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
-      cap_expect <= 12'd0;
     end else begin
       if (start)
         state <= PEND;
@@ -334,21 +379,58 @@ module gcal_load (
         state <= IDLE;
       else
         state <= resolved;
-
-      if (claim) begin
-        cap_chan <= pend_chan;
-        cap_half <= pend_half;
-        cap_expect <= 12'd1;
-      end
-      if (accept)
-        cap_expect <= claim ? 12'd2 : cap_expect + 12'd1;
-
-      if (start) begin
-        pend_chan <= l1_chan;
-        pend_free <= |free_now;
-        pend_half <= !free_now[0];
-      end
     end
+  end
+
+  // Gate the expected word number
+  logic expect_clk;
+
+  gcal_clkgate u_expect_gate (
+    .clk       (clk),
+    .enable    (rst | claim | accept),
+    .test_mode (test_mode),
+    .gated_clk (expect_clk)
+  );
+
+  always_ff @(posedge expect_clk) begin
+    if (rst)
+      cap_expect <= 12'd0;
+    else if (accept)
+      cap_expect <= claim ? 12'd2 : cap_expect + 12'd1;
+    else
+      cap_expect <= 12'd1;
+  end
+
+  // Mask the enables of the captured and pending channels with rst, because these registers hold through a
+  // reset.
+  logic capture_clk;
+
+  gcal_clkgate u_capture_gate (
+    .clk       (clk),
+    .enable    (claim && !rst),
+    .test_mode (test_mode),
+    .gated_clk (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    cap_chan <= pend_chan;
+    cap_half <= pend_half;
+  end
+
+  // Gate the pending channel
+  logic pending_clk;
+
+  gcal_clkgate u_pending_gate (
+    .clk       (clk),
+    .enable    (start && !rst),
+    .test_mode (test_mode),
+    .gated_clk (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pend_chan <= l1_chan;
+    pend_free <= |free_now;
+    pend_half <= !free_now[0];
   end
 
   assign half_claim = claim;
@@ -380,20 +462,38 @@ module gcal_load (
       pair_pend <= accept && expect_now < 12'd32 && expect_now[0] && !slot[0];
       vis_wr_en <= accept && expect_now >= 12'd32;
     end
+  end
 
-    if (start)
-      x_word <= l1_data;
-    else if (accept && expect_now < 12'd32 && !expect_now[0])
-      x_word <= l1_data;
+  // Gate the X word
+  logic x_word_clk;
 
-    if (accept)
-      l2_data <= (expect_now >= 12'd32) ? zeroed : l1_data;
-    if (accept) begin
-      pair_index <= expect_now[4:1];
-      pair_half <= half_now;
-      vis_wr_sram <= {half_now, vis_index[10], vis_index[5:4]};
-      vis_wr_addr <= {vis_index[9:6], vis_index[3:0]};
-    end
+  gcal_clkgate u_x_word_gate (
+    .clk       (gated_clk),
+    .enable    (start | (accept && expect_now < 12'd32 && !expect_now[0])),
+    .test_mode (test_mode),
+    .gated_clk (x_word_clk)
+  );
+
+  always_ff @(posedge x_word_clk) begin
+    x_word <= l1_data;
+  end
+
+  // Gate the write stage
+  logic write_clk;
+
+  gcal_clkgate u_write_gate (
+    .clk       (gated_clk),
+    .enable    (accept),
+    .test_mode (test_mode),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    l2_data <= (expect_now >= 12'd32) ? zeroed : l1_data;
+    pair_index <= expect_now[4:1];
+    pair_half <= half_now;
+    vis_wr_sram <= {half_now, vis_index[10], vis_index[5:4]};
+    vis_wr_addr <= {vis_index[9:6], vis_index[3:0]};
   end
 
   assign vis_wr_data = l2_data;
@@ -433,14 +533,36 @@ module gcal_load (
           fill_active <= 1'b0;
       end
     end
-    if (wv_rd_en) begin
-      fill_element <= fill_index[1:0];
-      fill_antenna <= fill_index[5:0];
-    end
-    if (fill_read) begin
-      model_wr_data <= {wv_rd_data[128 + 32 * fill_element +: 32], wv_rd_data[32 * fill_element +: 32]};
-      model_wr_addr <= {fill_half, fill_antenna};
-    end
+  end
+
+  // Gate the fill position
+  logic fill_clk;
+
+  gcal_clkgate u_fill_gate (
+    .clk       (gated_clk),
+    .enable    (wv_rd_en),
+    .test_mode (test_mode),
+    .gated_clk (fill_clk)
+  );
+
+  always_ff @(posedge fill_clk) begin
+    fill_element <= fill_index[1:0];
+    fill_antenna <= fill_index[5:0];
+  end
+
+  // Gate the model word
+  logic model_clk;
+
+  gcal_clkgate u_model_gate (
+    .clk       (gated_clk),
+    .enable    (fill_read),
+    .test_mode (test_mode),
+    .gated_clk (model_clk)
+  );
+
+  always_ff @(posedge model_clk) begin
+    model_wr_data <= {wv_rd_data[128 + 32 * fill_element +: 32], wv_rd_data[32 * fill_element +: 32]};
+    model_wr_addr <= {fill_half, fill_antenna};
   end
 
   // Read for the copy only in the visibility part of a capture, where no model word can
@@ -464,11 +586,24 @@ module gcal_load (
       fin_pend <= 1'b0;
     end else if (accept && expect_now == 12'd2079) begin
       fin_pend <= 1'b1;
-      fin_half <= half_now;
-      fin_chan <= chan_now;
     end else if (half_done) begin
       fin_pend <= 1'b0;
     end
+  end
+
+  // Gate the finished channel
+  logic finish_clk;
+
+  gcal_clkgate u_finish_gate (
+    .clk       (clk),
+    .enable    (accept && expect_now == 12'd2079 && !rst),
+    .test_mode (test_mode),
+    .gated_clk (finish_clk)
+  );
+
+  always_ff @(posedge finish_clk) begin
+    fin_half <= half_now;
+    fin_chan <= chan_now;
   end
 
   assign half_done = fin_pend && !vis_wr_en && !fill_start && !fill_active && !fill_read && !model_wr_en;

@@ -3,6 +3,7 @@
 module gcal_recip (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_mode,
   input  logic        in_valid,
   input  logic [39:0] in_d,
   output logic        out_valid,
@@ -134,17 +135,51 @@ module gcal_recip (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (load) begin
-        remainder <= start_remainder;
-        divisor <= norm_d[38:0];
-        unit_power[unit] <= start_power;
-        unit_zero[unit] <= norm_zero;
-        unit_shift[unit] <= norm_shift;
-      end else if (count != '0) begin
-        remainder <= fits ? difference[39:0] : doubled[39:0];
-        quotient <= {quotient[21:0], fits};
-      end
+    // gate the divisor and the job flags
+    logic divisor_clk;
+
+    gcal_clkgate u_divisor_gate (
+      .clk       (clk),
+      .enable    (load),
+      .test_mode (test_mode),
+      .gated_clk (divisor_clk)
+    );
+
+    always_ff @(posedge divisor_clk) begin
+      divisor <= norm_d[38:0];
+      unit_power[unit] <= start_power;
+      unit_zero[unit] <= norm_zero;
+      unit_shift[unit] <= norm_shift;
+    end
+
+    // gate the remainder
+    logic remainder_clk;
+
+    gcal_clkgate u_remainder_gate (
+      .clk       (clk),
+      .enable    (load | (count != '0)),
+      .test_mode (test_mode),
+      .gated_clk (remainder_clk)
+    );
+
+    always_ff @(posedge remainder_clk) begin
+      if (load) remainder <= start_remainder;
+      else remainder <= fits ? difference[39:0] : doubled[39:0];
+    end
+
+    // Leave the load cycle out of the quotient's enable, because a load
+    // holds the quotient.
+    logic quotient_clk;
+
+    gcal_clkgate u_quotient_gate (
+      .clk       (clk),
+      .enable    (~load & (count != '0)),
+      .test_mode (test_mode),
+      .gated_clk (quotient_clk)
+    );
+
+    always_ff @(posedge quotient_clk) begin
+      quotient <= {quotient[21:0], fits};
     end
 
     // The next trial after the last step is the guard bit; the remainder is

@@ -5,6 +5,7 @@ module gcal_regs (
   input  logic        apb_rst,
   input  logic        core_clk,
   input  logic        core_rst,
+  input  logic        test_mode,
 
   input  logic        apb_psel,
   input  logic        apb_penable,
@@ -219,8 +220,6 @@ module gcal_regs (
     if (apb_rst) begin
       ctrl_enable_q <= 1'b0;
       copies_q <= COPIES_RESET;
-      iter_limit_q <= ITER_LIMIT_RESET;
-      ratio_q <= RATIO_RESET;
       irq_enable_q <= 5'd0;
     end else begin
       if (write_ctrl) begin
@@ -229,15 +228,45 @@ module gcal_regs (
       if (write_copies) begin
         copies_q <= apb_pwdata[5:0];
       end
-      if (write_iter_limit) begin
-        iter_limit_q <= apb_pwdata[7:0];
-      end
-      if (write_ratio) begin
-        ratio_q <= apb_pwdata[15:0];
-      end
       if (write_irq_enable) begin
         irq_enable_q <= apb_pwdata[4:0];
       end
+    end
+  end
+
+  // gate the iteration limit
+  logic iter_limit_clk;
+
+  gcal_clkgate u_iter_limit_gate (
+    .clk       (apb_clk),
+    .enable    (apb_rst | write_iter_limit),
+    .test_mode (test_mode),
+    .gated_clk (iter_limit_clk)
+  );
+
+  always_ff @(posedge iter_limit_clk) begin
+    if (apb_rst) begin
+      iter_limit_q <= ITER_LIMIT_RESET;
+    end else begin
+      iter_limit_q <= apb_pwdata[7:0];
+    end
+  end
+
+  // gate the ratio
+  logic ratio_clk;
+
+  gcal_clkgate u_ratio_gate (
+    .clk       (apb_clk),
+    .enable    (apb_rst | write_ratio),
+    .test_mode (test_mode),
+    .gated_clk (ratio_clk)
+  );
+
+  always_ff @(posedge ratio_clk) begin
+    if (apb_rst) begin
+      ratio_q <= RATIO_RESET;
+    end else begin
+      ratio_q <= apb_pwdata[15:0];
     end
   end
 
@@ -288,20 +317,34 @@ module gcal_regs (
   always_ff @(posedge apb_clk) begin
     if (apb_rst) begin
       cfg_pending_q <= 1'b1;
+    end else begin
+      cfg_pending_q <= config_written | core_request | (cfg_pending_q & ~cfg_launch);
+    end
+  end
+
+  // gate the toggle and the held set
+  logic hold_clk;
+
+  gcal_clkgate u_hold_gate (
+    .clk       (apb_clk),
+    .enable    (apb_rst | cfg_launch),
+    .test_mode (test_mode),
+    .gated_clk (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    if (apb_rst) begin
       cfg_toggle_q <= 1'b0;
       hold_enable_q <= 1'b0;
       hold_copies_q <= COPIES_RESET;
       hold_iter_limit_q <= ITER_LIMIT_RESET;
       hold_ratio_q <= RATIO_RESET;
     end else begin
-      cfg_pending_q <= config_written | core_request | (cfg_pending_q & ~cfg_launch);
-      if (cfg_launch) begin
-        cfg_toggle_q <= ~cfg_toggle_q;
-        hold_enable_q <= ctrl_enable_q;
-        hold_copies_q <= copies_q;
-        hold_iter_limit_q <= iter_limit_q;
-        hold_ratio_q <= ratio_q;
-      end
+      cfg_toggle_q <= ~cfg_toggle_q;
+      hold_enable_q <= ctrl_enable_q;
+      hold_copies_q <= copies_q;
+      hold_iter_limit_q <= iter_limit_q;
+      hold_ratio_q <= ratio_q;
     end
   end
 
@@ -449,12 +492,22 @@ module gcal_regs (
 
   // Take the rest of a set only when it enables capture. A set sent after an APB reset alone carries
   // ENABLE = 0 and reset values, and must not change the settings of channels already captured.
-  always_ff @(posedge core_clk) begin
+  // hold_enable_q belongs to apb_clk, so it selects the data behind the gate and stays out of its enable.
+  logic config_clk;
+
+  gcal_clkgate u_config_gate (
+    .clk       (core_clk),
+    .enable    (core_rst | cfg_load),
+    .test_mode (test_mode),
+    .gated_clk (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
     if (core_rst) begin
       cfg_copies <= COPIES_RESET;
       cfg_iter_limit <= ITER_LIMIT_RESET;
       cfg_ratio <= RATIO_RESET;
-    end else if (cfg_load && hold_enable_q) begin
+    end else if (hold_enable_q) begin
       cfg_copies <= hold_copies_q;
       cfg_iter_limit <= hold_iter_limit_q;
       cfg_ratio <= hold_ratio_q;
@@ -476,38 +529,43 @@ module gcal_regs (
 
   // count the events
   gcal_gray_count u_count_overrun (
-    .clk   (core_clk),
-    .clear (count_clear),
-    .step  (ev_overrun & ~core_rst),
-    .gray  (count_gray_core[7:0])
+    .clk       (core_clk),
+    .test_mode (test_mode),
+    .clear     (count_clear),
+    .step      (ev_overrun & ~core_rst),
+    .gray      (count_gray_core[7:0])
   );
 
   gcal_gray_count u_count_malformed (
-    .clk   (core_clk),
-    .clear (count_clear),
-    .step  (ev_malformed & ~core_rst),
-    .gray  (count_gray_core[15:8])
+    .clk       (core_clk),
+    .test_mode (test_mode),
+    .clear     (count_clear),
+    .step      (ev_malformed & ~core_rst),
+    .gray      (count_gray_core[15:8])
   );
 
   gcal_gray_count u_count_solved (
-    .clk   (core_clk),
-    .clear (count_clear),
-    .step  (ev_solved & ~core_rst),
-    .gray  (count_gray_core[23:16])
+    .clk       (core_clk),
+    .test_mode (test_mode),
+    .clear     (count_clear),
+    .step      (ev_solved & ~core_rst),
+    .gray      (count_gray_core[23:16])
   );
 
   gcal_gray_count u_count_stall (
-    .clk   (core_clk),
-    .clear (count_clear),
-    .step  (ev_stall & ~core_rst),
-    .gray  (count_gray_core[31:24])
+    .clk       (core_clk),
+    .test_mode (test_mode),
+    .clear     (count_clear),
+    .step      (ev_stall & ~core_rst),
+    .gray      (count_gray_core[31:24])
   );
 
   gcal_gray_count u_count_limit (
-    .clk   (core_clk),
-    .clear (count_clear),
-    .step  (ev_limit & ~core_rst),
-    .gray  (limit_gray_core)
+    .clk       (core_clk),
+    .test_mode (test_mode),
+    .clear     (count_clear),
+    .step      (ev_limit & ~core_rst),
+    .gray      (limit_gray_core)
   );
 
 endmodule

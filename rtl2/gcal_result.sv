@@ -3,6 +3,7 @@
 module gcal_result (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_mode,
   input  logic [1:0]   slot,
 
   // stream in and out
@@ -96,10 +97,6 @@ module gcal_result (
 
       if (end_valid && !busy) begin
         busy <= 1'b1;
-        chan <= end_chan;
-        status <= {end_conv_y, end_iter_y, 7'd0, end_conv_x, end_iter_x};
-        sram_x <= end_sram_x;
-        sram_y <= end_sram_y;
         antenna <= 7'd0;
         drain_ptr <= 7'd0;
         drain_flag <= 4'd0;
@@ -128,24 +125,78 @@ module gcal_result (
       // Fill the word buffer with the staged word, then the status word
       if (move) begin
         word_valid <= 1'b1;
-        word_ant <= staged_ant;
-        word_chan <= chan;
-        word_data <= {gain_y, gain_x};
       end else if (last_word) begin
         word_valid <= 1'b1;
-        word_ant <= 7'd64;
-        word_chan <= chan;
-        word_data <= {71'd0, status};
         busy <= 1'b0;
       end else if (taken) begin
         word_valid <= 1'b0;
       end
     end
+  end
 
-    if (take_x)
-      gain_x <= rd_data[sram_x][47:0];
-    if (take_y)
-      gain_y <= rd_data[sram_y][47:0];
+  // Gate the channel
+  logic channel_clk;
+
+  gcal_clkgate u_channel_gate (
+    .clk       (clk),
+    .enable    (end_valid && !busy && !rst),
+    .test_mode (test_mode),
+    .gated_clk (channel_clk)
+  );
+
+  always_ff @(posedge channel_clk) begin
+    chan <= end_chan;
+    status <= {end_conv_y, end_iter_y, 7'd0, end_conv_x, end_iter_x};
+    sram_x <= end_sram_x;
+    sram_y <= end_sram_y;
+  end
+
+  // Gate the gain halves
+  logic gain_x_clk;
+  logic gain_y_clk;
+
+  gcal_clkgate u_gain_x_gate (
+    .clk       (clk),
+    .enable    (take_x),
+    .test_mode (test_mode),
+    .gated_clk (gain_x_clk)
+  );
+
+  gcal_clkgate u_gain_y_gate (
+    .clk       (clk),
+    .enable    (take_y),
+    .test_mode (test_mode),
+    .gated_clk (gain_y_clk)
+  );
+
+  always_ff @(posedge gain_x_clk) begin
+    gain_x <= rd_data[sram_x][47:0];
+  end
+
+  always_ff @(posedge gain_y_clk) begin
+    gain_y <= rd_data[sram_y][47:0];
+  end
+
+  // Gate the word buffer
+  logic word_clk;
+
+  gcal_clkgate u_word_gate (
+    .clk       (clk),
+    .enable    ((move || last_word) && !rst),
+    .test_mode (test_mode),
+    .gated_clk (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    if (move) begin
+      word_ant <= staged_ant;
+      word_chan <= chan;
+      word_data <= {gain_y, gain_x};
+    end else begin
+      word_ant <= 7'd64;
+      word_chan <= chan;
+      word_data <= {71'd0, status};
+    end
   end
 
   // Forward the upstream word, or ours in an empty cycle. Only the output register and the

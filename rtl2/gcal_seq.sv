@@ -7,6 +7,7 @@ module gcal_seq
 ) (
   input  logic                       clk,
   input  logic                       rst,
+  input  logic                       test_mode,
   // The checks also wait for the reset pin, because rst is not yet defined
   // in the cycles before the first reset reaches the synchronizer.
   input  logic                       rst_pin_n,
@@ -259,7 +260,6 @@ module gcal_seq
         half_state[half_capture_index] <= FREE;
       if (half_done) begin
         half_state[half_done_index] <= FULL;
-        half_chan[half_done_index] <= half_done_chan;
         if (half_state[!half_done_index] != FULL)
           full_first <= half_done_index;
       end
@@ -268,6 +268,20 @@ module gcal_seq
       if (ch_state == CH_END && end_ready)
         half_state[solve_half] <= FREE;
     end
+  end
+
+  // Gate the channel number of each half
+  for (genvar h = 0; h < 2; h++) begin : g_half_chan
+    logic half_chan_clk;
+    gcal_clkgate u_half_chan_gate (
+      .clk       (clk),
+      .enable    (!rst && half_done && half_done_index == 1'(h)),
+      .test_mode (test_mode),
+      .gated_clk (half_chan_clk)
+    );
+
+    always_ff @(posedge half_chan_clk)
+      half_chan[h] <= half_done_chan;
   end
 
   // Start and end a channel. The start pulse that clears the solve state follows one cycle
@@ -301,13 +315,23 @@ module gcal_seq
         end
       endcase
     end
-    if (start_now) begin
-      solve_half <= start_half;
-      solve_chan <= half_chan[start_half];
-      limit <= cfg_iter_limit;
-      ratio <= cfg_ratio;
-      start_role <= ~last_final;
-    end
+  end
+
+  // Gate the channel settings
+  logic channel_clk;
+  gcal_clkgate u_channel_gate (
+    .clk       (clk),
+    .enable    (start_now),
+    .test_mode (test_mode),
+    .gated_clk (channel_clk)
+  );
+
+  always_ff @(posedge channel_clk) begin
+    solve_half <= start_half;
+    solve_chan <= half_chan[start_half];
+    limit <= cfg_iter_limit;
+    ratio <= cfg_ratio;
+    start_role <= ~last_final;
   end
 
   // End once both polarizations have stopped and every write has landed
@@ -363,7 +387,6 @@ module gcal_seq
     end else if (start) begin
       fe_run <= 1'b1;
       fe_act <= 2'b11;
-      fe_iter <= 8'd1;
       fe_round <= 5'd0;
       fe_k <= 4'd0;
       tok_valid <= 2'b00;
@@ -373,12 +396,6 @@ module gcal_seq
       if (slot == 2'd3) begin
         tok_valid <= issue ? fe_act : 2'b00;
         tok_q <= {fe_k, 2'b00};
-        tok_round <= fe_round;
-        tok_first_round <= fe_round == 5'd0;
-        s0_par <= !fe_iter[0];
-        for (int pol = 0; pol < 2; pol++)
-          for (int j = 0; j < LANES; j++)
-            s0_row_ok[pol * LANES + j] <= LANES * int'(fe_round) + j < ANTENNAS;
       end else begin
         tok_valid <= tok_valid & fe_act;
         tok_q[1:0] <= tok_q[1:0] + 2'd1;
@@ -388,7 +405,6 @@ module gcal_seq
         fe_k <= fe_k + 4'd1;
         if (last_group) begin
           fe_round <= 5'd0;
-          fe_iter <= fe_iter + 8'd1;
           if (at_limit)
             fe_run <= 1'b0;
         end else if (fe_k == 4'd15) begin
@@ -401,6 +417,40 @@ module gcal_seq
       else if (!(issue && fe_k == 4'd0) && scan_advance && scan_e == 4'(NLANES - 1))
         rounds_pending <= rounds_pending - 2'd1;
     end
+  end
+
+  // Gate the front end's iteration count
+  logic fe_iter_clk;
+  gcal_clkgate u_fe_iter_gate (
+    .clk       (clk),
+    .enable    (!rst && (start || issue && last_group)),
+    .test_mode (test_mode),
+    .gated_clk (fe_iter_clk)
+  );
+
+  always_ff @(posedge fe_iter_clk) begin
+    if (start)
+      fe_iter <= 8'd1;
+    else
+      fe_iter <= fe_iter + 8'd1;
+  end
+
+  // Gate the token of each group
+  logic token_clk;
+  gcal_clkgate u_token_gate (
+    .clk       (clk),
+    .enable    (!rst && !start && slot == 2'd3),
+    .test_mode (test_mode),
+    .gated_clk (token_clk)
+  );
+
+  always_ff @(posedge token_clk) begin
+    tok_round <= fe_round;
+    tok_first_round <= fe_round == 5'd0;
+    s0_par <= !fe_iter[0];
+    for (int pol = 0; pol < 2; pol++)
+      for (int j = 0; j < LANES; j++)
+        s0_row_ok[pol * LANES + j] <= LANES * int'(fe_round) + j < ANTENNAS;
   end
 
   assign tok_half = solve_half;
@@ -451,8 +501,17 @@ module gcal_seq
   assign lane_gate_en[0] = rst | lane_flush[0] != 6'd0;
   assign lane_gate_en[1] = rst | lane_flush[1] != 6'd0;
 
+  // Gate the written flags
+  logic wflag_clk;
+  gcal_clkgate u_wflag_gate (
+    .clk       (clk),
+    .enable    (rst || start || issue && first_group || wb_write && wb_p[1:0] == 2'd3),
+    .test_mode (test_mode),
+    .gated_clk (wflag_clk)
+  );
+
   // Flag each written weighted-vector word per parity and polarization
-  always_ff @(posedge clk) begin
+  always_ff @(posedge wflag_clk) begin
     if (rst) begin
       wflag <= '0;
     end else begin
@@ -478,11 +537,25 @@ module gcal_seq
 
   // Hold a round's numerators until the update unit has taken them
   always_ff @(posedge clk) begin
+    if (rst)
+      arrived <= 1'b0;
+    else
+      arrived <= lane_out_valid != '0;
+  end
+
+  // Gate the held flags
+  logic hold_valid_clk;
+  gcal_clkgate u_hold_valid_gate (
+    .clk       (clk),
+    .enable    (rst || lane_out_valid != '0 || scan_advance && scan_e == 4'(NLANES - 1)),
+    .test_mode (test_mode),
+    .gated_clk (hold_valid_clk)
+  );
+
+  always_ff @(posedge hold_valid_clk) begin
     if (rst) begin
       hold_valid <= '0;
-      arrived <= 1'b0;
     end else begin
-      arrived <= lane_out_valid != '0;
       for (int l = 0; l < NLANES; l++) begin
         if (lane_out_valid[l])
           hold_valid[l] <= 1'b1;
@@ -490,12 +563,22 @@ module gcal_seq
           hold_valid[l] <= 1'b0;
       end
     end
-    for (int l = 0; l < NLANES; l++) begin
-      if (lane_out_valid[l]) begin
-        hold_re[l] <= lane_num_re[l];
-        hold_im[l] <= lane_num_im[l];
-        hold_wpp[l] <= lane_wpp[l];
-      end
+  end
+
+  // Gate each lane's numerators
+  for (genvar l = 0; l < NLANES; l++) begin : g_hold
+    logic hold_clk;
+    gcal_clkgate u_hold_gate (
+      .clk       (clk),
+      .enable    (lane_out_valid[l]),
+      .test_mode (test_mode),
+      .gated_clk (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+      hold_re[l] <= lane_num_re[l];
+      hold_im[l] <= lane_num_im[l];
+      hold_wpp[l] <= lane_wpp[l];
     end
   end
 
@@ -552,11 +635,7 @@ module gcal_seq
       scan_on <= 1'b0;
       scan_e <= 4'd0;
       be_round <= 5'd0;
-      be_iter <= 8'd1;
-      dec_count <= '0;
       stopped <= 2'b00;
-      iterations <= '0;
-      converged <= 2'b00;
       d0_go <= 1'b0;
     end else begin
       if (arrived) begin
@@ -566,39 +645,94 @@ module gcal_seq
         scan_e <= scan_e + 4'd1;
         if (scan_e == 4'(NLANES - 1)) begin
           scan_on <= 1'b0;
-          if (be_round == LAST_ROUND) begin
+          if (be_round == LAST_ROUND)
             be_round <= 5'd0;
-            be_iter <= be_iter + 8'd1;
-          end else begin
+          else
             be_round <= be_round + 5'd1;
-          end
         end
       end
 
-      for (int pol = 0; pol < 2; pol++) begin
-        if (done_now[pol]) begin
-          dec_count[pol] <= dec_count[pol] + 8'd1;
-          if (stop_now[pol]) begin
-            stopped[pol] <= 1'b1;
-            iterations[pol] <= dec_count[pol] + 8'd1;
-            converged[pol] <= upd_converged;
-          end
-        end
-      end
+      for (int pol = 0; pol < 2; pol++)
+        if (stop_now[pol])
+          stopped[pol] <= 1'b1;
 
       d0_go <= scan_dispatch;
       if (slot == 2'd2 && scan_on)
         stall_drain <= scan_present && !stopped[scan_pol] && !scan_wait_decision && scan_wait_drain;
     end
+  end
 
-    if (scan_dispatch) begin
-      d0_pol <= scan_pol;
-      d0_lane <= scan_lane;
-      d0_p <= scan_row[5:0];
-      d0_cur <= start_role[scan_pol] ^ be_iter[0];
-      d0_first_iter <= be_iter == 8'd1;
-      d0_average <= !be_iter[0];
+  // Gate the back end's iteration count
+  logic be_iter_clk;
+  gcal_clkgate u_be_iter_gate (
+    .clk       (clk),
+    .enable    (!rst && (start || !arrived && scan_advance && scan_e == 4'(NLANES - 1) && be_round == LAST_ROUND)),
+    .test_mode (test_mode),
+    .gated_clk (be_iter_clk)
+  );
+
+  always_ff @(posedge be_iter_clk) begin
+    if (start)
+      be_iter <= 8'd1;
+    else
+      be_iter <= be_iter + 8'd1;
+  end
+
+  // Gate each polarization's decision count
+  for (genvar pol = 0; pol < 2; pol++) begin : g_dec_count
+    logic dec_count_clk;
+    gcal_clkgate u_dec_count_gate (
+      .clk       (clk),
+      .enable    (!rst && (start || done_now[pol])),
+      .test_mode (test_mode),
+      .gated_clk (dec_count_clk)
+    );
+
+    always_ff @(posedge dec_count_clk) begin
+      if (start)
+        dec_count[pol] <= 8'd0;
+      else
+        dec_count[pol] <= dec_count[pol] + 8'd1;
     end
+  end
+
+  // Gate each polarization's result
+  for (genvar pol = 0; pol < 2; pol++) begin : g_iterations
+    logic iterations_clk;
+    gcal_clkgate u_iterations_gate (
+      .clk       (clk),
+      .enable    (!rst && (start || stop_now[pol])),
+      .test_mode (test_mode),
+      .gated_clk (iterations_clk)
+    );
+
+    always_ff @(posedge iterations_clk) begin
+      if (start) begin
+        iterations[pol] <= 8'd0;
+        converged[pol] <= 1'b0;
+      end else begin
+        iterations[pol] <= dec_count[pol] + 8'd1;
+        converged[pol] <= upd_converged;
+      end
+    end
+  end
+
+  // Gate the dispatch registers
+  logic d0_clk;
+  gcal_clkgate u_d0_gate (
+    .clk       (clk),
+    .enable    (scan_dispatch),
+    .test_mode (test_mode),
+    .gated_clk (d0_clk)
+  );
+
+  always_ff @(posedge d0_clk) begin
+    d0_pol <= scan_pol;
+    d0_lane <= scan_lane;
+    d0_p <= scan_row[5:0];
+    d0_cur <= start_role[scan_pol] ^ be_iter[0];
+    d0_first_iter <= be_iter == 8'd1;
+    d0_average <= !be_iter[0];
   end
 
   // Read the old gain and the model in slot 0 and issue the job in slot 2
@@ -610,30 +744,48 @@ module gcal_seq
       d1_valid <= d0_go;
       job_valid <= d1_valid;
     end
+  end
 
-    if (d0_go) begin
-      d1_pol <= d0_pol;
-      d1_p <= d0_p;
-      d1_re <= hold_re[d0_lane];
-      d1_im <= hold_im[d0_lane];
-      d1_d <= energy[d0_pol] - {8'd0, hold_wpp[d0_lane]};
-      d1_cur <= d0_cur;
-      d1_first_iter <= d0_first_iter;
-      d1_average <= d0_average;
-    end
+  // Gate the read stage
+  logic d1_clk;
+  gcal_clkgate u_d1_gate (
+    .clk       (clk),
+    .enable    (d0_go),
+    .test_mode (test_mode),
+    .gated_clk (d1_clk)
+  );
 
-    if (d1_valid) begin
-      job_pol <= d1_pol;
-      job_p <= d1_p;
-      job_num_re <= d1_re;
-      job_num_im <= d1_im;
-      job_d <= d1_d;
-      job_g_old <= d1_first_iter ? GAIN_ONE : gain_rd_data[d1_cur][47:0];
-      job_m <= d1_pol ? model_rd_data[63:32] : model_rd_data[31:0];
-      job_average <= d1_average;
-      job_first <= d1_p == 6'd0;
-      job_last <= d1_p == 6'd63;
-    end
+  always_ff @(posedge d1_clk) begin
+    d1_pol <= d0_pol;
+    d1_p <= d0_p;
+    d1_re <= hold_re[d0_lane];
+    d1_im <= hold_im[d0_lane];
+    d1_d <= energy[d0_pol] - {8'd0, hold_wpp[d0_lane]};
+    d1_cur <= d0_cur;
+    d1_first_iter <= d0_first_iter;
+    d1_average <= d0_average;
+  end
+
+  // Gate the job
+  logic job_clk;
+  gcal_clkgate u_job_gate (
+    .clk       (clk),
+    .enable    (d1_valid),
+    .test_mode (test_mode),
+    .gated_clk (job_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
+    job_pol <= d1_pol;
+    job_p <= d1_p;
+    job_num_re <= d1_re;
+    job_num_im <= d1_im;
+    job_d <= d1_d;
+    job_g_old <= d1_first_iter ? GAIN_ONE : gain_rd_data[d1_cur][47:0];
+    job_m <= d1_pol ? model_rd_data[63:32] : model_rd_data[31:0];
+    job_average <= d1_average;
+    job_first <= d1_p == 6'd0;
+    job_last <= d1_p == 6'd63;
   end
 
   // Keep the update unit's clock running while it holds a job, a test or a decision
@@ -667,15 +819,35 @@ module gcal_seq
       else if (wb_write && wb_p == 6'd63)
         wb_par[wb_pol] <= !wb_par[wb_pol];
     end
-    if (upd_valid) begin
-      wb_pol <= upd_pol;
-      wb_p <= upd_p;
-      wb_g <= upd_g_new;
-      wb_w <= upd_w_new;
-    end
-    if (wb_write)
-      assembly <= assembly_next;
   end
+
+  // Gate the update result
+  logic wb_clk;
+  gcal_clkgate u_wb_gate (
+    .clk       (clk),
+    .enable    (upd_valid),
+    .test_mode (test_mode),
+    .gated_clk (wb_clk)
+  );
+
+  always_ff @(posedge wb_clk) begin
+    wb_pol <= upd_pol;
+    wb_p <= upd_p;
+    wb_g <= upd_g_new;
+    wb_w <= upd_w_new;
+  end
+
+  // Gate the word assembly
+  logic assembly_clk;
+  gcal_clkgate u_assembly_gate (
+    .clk       (clk),
+    .enable    (wb_write),
+    .test_mode (test_mode),
+    .gated_clk (assembly_clk)
+  );
+
+  always_ff @(posedge assembly_clk)
+    assembly <= assembly_next;
 
   assign wb_wv_en = wb_write && wb_p[1:0] == 2'd3;
   assign wb_wv_addr = {solve_half, !wb_par[wb_pol], wb_p[5:2]};
@@ -727,12 +899,13 @@ module gcal_seq
 
   for (genvar s = 0; s < 2; s++) begin : g_gain
     gcal_sram_128x64 u_sram (
-      .clk   (clk),
-      .ce    (gain_ce[s]),
-      .we    (gain_we[s]),
-      .addr  (gain_addr[s]),
-      .wdata ({16'd0, wb_g}),
-      .rdata (gain_rd_data[s])
+      .clk       (clk),
+      .test_mode (test_mode),
+      .ce        (gain_ce[s]),
+      .we        (gain_we[s]),
+      .addr      (gain_addr[s]),
+      .wdata     ({16'd0, wb_g}),
+      .rdata     (gain_rd_data[s])
     );
   end
 
@@ -741,12 +914,13 @@ module gcal_seq
   assign model_addr = d0_go ? {solve_half, d0_p} : model_wr_addr;
 
   gcal_sram_128x64 u_model (
-    .clk   (clk),
-    .ce    (model_ce),
-    .we    (model_wr_en),
-    .addr  (model_addr),
-    .wdata (model_wr_data),
-    .rdata (model_rd_data)
+    .clk       (clk),
+    .test_mode (test_mode),
+    .ce        (model_ce),
+    .we        (model_wr_en),
+    .addr      (model_addr),
+    .wdata     (model_wr_data),
+    .rdata     (model_rd_data)
   );
 
   // Pulse once at the start of each stall episode

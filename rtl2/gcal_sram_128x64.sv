@@ -2,6 +2,7 @@
 
 module gcal_sram_128x64 (
   input  logic         clk,
+  input  logic         test_mode,
   input  logic         ce,
   input  logic         we,
   input  logic [6:0]  addr,
@@ -9,12 +10,23 @@ module gcal_sram_128x64 (
   output logic [63:0] rdata
 );
 
+  logic sram_clk;
+
+  // Clock the SRAM only in its access cycles. A clock edge with ce low does
+  // nothing to the array, and the SRAM's clock pin power is paid per edge.
+  gcal_clkgate u_gate (
+    .clk       (clk),
+    .enable    (ce),
+    .test_mode (test_mode),
+    .gated_clk (sram_clk)
+  );
+
   fakeram7_128x64 u_macro (
     .rd_out  (rdata),
     .addr_in (addr),
     .we_in   (we),
     .wd_in   (wdata),
-    .clk     (clk),
+    .clk     (sram_clk),
     .ce_in   (ce)
   );
 

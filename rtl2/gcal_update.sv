@@ -3,6 +3,7 @@
 module gcal_update (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_mode,
   input  logic [15:0] ratio,
   input  logic [1:0]  abandon,
   input  logic        job_valid,
@@ -55,6 +56,7 @@ module gcal_update (
   gcal_recip recip (
     .clk(clk),
     .rst(rst),
+    .test_mode(test_mode),
     .in_valid(job_valid),
     .in_d(job_d),
     .out_valid(recip_valid),
@@ -71,9 +73,19 @@ module gcal_update (
   logic [2:0]       write_index;
   logic [2:0]       read_index;
 
-  always_ff @(posedge clk) begin
-    if (job_valid) begin
-      queue[write_index] <= '{
+  // gate each queue entry on its write
+  for (genvar entry = 0; entry < QUEUE; entry++) begin : queue_entry
+    logic queue_entry_clk;
+
+    gcal_clkgate u_queue_entry_gate (
+      .clk       (clk),
+      .enable    (job_valid & (write_index == 3'(entry))),
+      .test_mode (test_mode),
+      .gated_clk (queue_entry_clk)
+    );
+
+    always_ff @(posedge queue_entry_clk) begin
+      queue[entry] <= '{
         num_re: job_num_re,
         num_im: job_num_im,
         g_old: job_g_old,
@@ -139,22 +151,42 @@ module gcal_update (
     else if (abandon[context1_pol]) context1_alive <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
-    if (recip_valid) begin
-      context1_num_im <= queue[read_index].num_im;
-      context1_g_old <= queue[read_index].g_old;
-      context1_m <= queue[read_index].m;
-      context1_ant <= queue[read_index].ant;
-      context1_pol <= queue[read_index].pol;
-      context1_average <= queue[read_index].average;
-      context1_first <= queue[read_index].first;
-      context1_last <= queue[read_index].last;
-      context1_shift <= recip_shift;
-      context1_r <= recip_r;
-      operand <= queue[read_index].num_re;
-    end else if (phase[1]) begin
-      operand <= context1_num_im;
-    end
+  // gate the first context
+  logic context1_clk;
+
+  gcal_clkgate u_context1_gate (
+    .clk       (clk),
+    .enable    (recip_valid),
+    .test_mode (test_mode),
+    .gated_clk (context1_clk)
+  );
+
+  always_ff @(posedge context1_clk) begin
+    context1_num_im <= queue[read_index].num_im;
+    context1_g_old <= queue[read_index].g_old;
+    context1_m <= queue[read_index].m;
+    context1_ant <= queue[read_index].ant;
+    context1_pol <= queue[read_index].pol;
+    context1_average <= queue[read_index].average;
+    context1_first <= queue[read_index].first;
+    context1_last <= queue[read_index].last;
+    context1_shift <= recip_shift;
+    context1_r <= recip_r;
+  end
+
+  // gate the multiplier operand
+  logic operand_clk;
+
+  gcal_clkgate u_operand_gate (
+    .clk       (clk),
+    .enable    (recip_valid | phase[1]),
+    .test_mode (test_mode),
+    .gated_clk (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    if (recip_valid) operand <= queue[read_index].num_re;
+    else operand <= context1_num_im;
   end
 
   // numerator times reciprocal, split at bit 13 of r
@@ -275,16 +307,24 @@ module gcal_update (
     else if (abandon[context2_pol]) context2_alive <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
-    if (phase[4]) begin
-      context2_g_old <= context1_g_old;
-      context2_m <= context1_m;
-      context2_ant <= context1_ant;
-      context2_pol <= context1_pol;
-      context2_average <= context1_average;
-      context2_first <= context1_first;
-      context2_last <= context1_last;
-    end
+  // gate the second context
+  logic context2_clk;
+
+  gcal_clkgate u_context2_gate (
+    .clk       (clk),
+    .enable    (phase[4]),
+    .test_mode (test_mode),
+    .gated_clk (context2_clk)
+  );
+
+  always_ff @(posedge context2_clk) begin
+    context2_g_old <= context1_g_old;
+    context2_m <= context1_m;
+    context2_ant <= context1_ant;
+    context2_pol <= context1_pol;
+    context2_average <= context1_average;
+    context2_first <= context1_first;
+    context2_last <= context1_last;
   end
 
   // average with the old gain in even iterations
@@ -318,9 +358,30 @@ module gcal_update (
   logic [23:0] new_re;
   logic [23:0] new_im;
 
-  always_ff @(posedge clk) begin
-    if (phase[6]) new_re <= stored_part;
-    if (phase[7]) new_im <= stored_part;
+  // gate the new gain parts
+  logic new_re_clk;
+  logic new_im_clk;
+
+  gcal_clkgate u_new_re_gate (
+    .clk       (clk),
+    .enable    (phase[6]),
+    .test_mode (test_mode),
+    .gated_clk (new_re_clk)
+  );
+
+  gcal_clkgate u_new_im_gate (
+    .clk       (clk),
+    .enable    (phase[7]),
+    .test_mode (test_mode),
+    .gated_clk (new_im_clk)
+  );
+
+  always_ff @(posedge new_re_clk) begin
+    new_re <= stored_part;
+  end
+
+  always_ff @(posedge new_im_clk) begin
+    new_im <= stored_part;
   end
 
   // context for phases 8 to 11
@@ -337,14 +398,22 @@ module gcal_update (
     else if (abandon[context3_pol]) context3_alive <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
-    if (phase[7]) begin
-      context3_m <= context2_m;
-      context3_ant <= context2_ant;
-      context3_pol <= context2_pol;
-      context3_first <= context2_first;
-      context3_last <= context2_last;
-    end
+  // gate the third context
+  logic context3_clk;
+
+  gcal_clkgate u_context3_gate (
+    .clk       (clk),
+    .enable    (phase[7]),
+    .test_mode (test_mode),
+    .gated_clk (context3_clk)
+  );
+
+  always_ff @(posedge context3_clk) begin
+    context3_m <= context2_m;
+    context3_ant <= context2_ant;
+    context3_pol <= context2_pol;
+    context3_first <= context2_first;
+    context3_last <= context2_last;
   end
 
   // weighted vector element, real part in phase 8 and imaginary in phase 9
@@ -426,10 +495,43 @@ module gcal_update (
   end
 
   // outputs, valid in phase 12
-  always_ff @(posedge clk) begin
-    if (phase[8]) out_g <= {new_im, new_re};
-    if (phase[10]) out_w[15:0] <= vector_part;
-    if (phase[11]) out_w[31:16] <= vector_part;
+  logic out_g_clk;
+  logic out_w_re_clk;
+  logic out_w_im_clk;
+
+  // gate the output gain
+  gcal_clkgate u_out_g_gate (
+    .clk       (clk),
+    .enable    (phase[8]),
+    .test_mode (test_mode),
+    .gated_clk (out_g_clk)
+  );
+
+  always_ff @(posedge out_g_clk) begin
+    out_g <= {new_im, new_re};
+  end
+
+  // gate the output element parts
+  gcal_clkgate u_out_w_re_gate (
+    .clk       (clk),
+    .enable    (phase[10]),
+    .test_mode (test_mode),
+    .gated_clk (out_w_re_clk)
+  );
+
+  gcal_clkgate u_out_w_im_gate (
+    .clk       (clk),
+    .enable    (phase[11]),
+    .test_mode (test_mode),
+    .gated_clk (out_w_im_clk)
+  );
+
+  always_ff @(posedge out_w_re_clk) begin
+    out_w[15:0] <= vector_part;
+  end
+
+  always_ff @(posedge out_w_im_clk) begin
+    out_w[31:16] <= vector_part;
   end
 
   // context for phases 12 and 13
@@ -444,13 +546,21 @@ module gcal_update (
     else if (abandon[context4_pol]) context4_alive <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
-    if (phase[11]) begin
-      out_ant <= context3_ant;
-      context4_pol <= context3_pol;
-      context4_first <= context3_first;
-      context4_last <= context3_last;
-    end
+  // gate the fourth context
+  logic context4_clk;
+
+  gcal_clkgate u_context4_gate (
+    .clk       (clk),
+    .enable    (phase[11]),
+    .test_mode (test_mode),
+    .gated_clk (context4_clk)
+  );
+
+  always_ff @(posedge context4_clk) begin
+    out_ant <= context3_ant;
+    context4_pol <= context3_pol;
+    context4_first <= context3_first;
+    context4_last <= context3_last;
   end
 
   assign out_valid = phase[12] & context4_alive;
@@ -555,15 +665,34 @@ module gcal_update (
   logic [1:0] test_pending;
   logic       sum_final;
 
-  always_ff @(posedge clk) begin
-    for (int pol = 0; pol < 2; pol++) begin
-      if (abandon[pol]) begin
-        change_sum[pol] <= '0;
-        gain_sum[pol] <= '0;
-      end else if (sum_alive && sum_pol == 1'(pol)) begin
-        if (sum_change) change_sum[pol] <= sum_next;
-        else gain_sum[pol] <= sum_next[53:0];
-      end
+  // gate the sums of each polarization
+  for (genvar pol = 0; pol < 2; pol++) begin : accumulator
+    logic change_sum_clk;
+    logic gain_sum_clk;
+
+    gcal_clkgate u_change_sum_gate (
+      .clk       (clk),
+      .enable    (abandon[pol] | (sum_alive & (sum_pol == 1'(pol)) & sum_change)),
+      .test_mode (test_mode),
+      .gated_clk (change_sum_clk)
+    );
+
+    gcal_clkgate u_gain_sum_gate (
+      .clk       (clk),
+      .enable    (abandon[pol] | (sum_alive & (sum_pol == 1'(pol)) & ~sum_change)),
+      .test_mode (test_mode),
+      .gated_clk (gain_sum_clk)
+    );
+
+    // clear the sums of a stopped polarization
+    always_ff @(posedge change_sum_clk) begin
+      if (abandon[pol]) change_sum[pol] <= '0;
+      else change_sum[pol] <= sum_next;
+    end
+
+    always_ff @(posedge gain_sum_clk) begin
+      if (abandon[pol]) gain_sum[pol] <= '0;
+      else gain_sum[pol] <= sum_next[53:0];
     end
   end
 
@@ -574,10 +703,20 @@ module gcal_update (
 
   assign sum_final = phase[13] & context4_alive & context4_last;
 
-  always_ff @(posedge clk) begin
-    if (sum_final) begin
-      final_change[context4_pol] <= change_sum[context4_pol];
-      final_gain[context4_pol] <= sum_next[53:0];
+  // gate the final sums of each polarization
+  for (genvar pol = 0; pol < 2; pol++) begin : final_sum
+    logic final_sum_clk;
+
+    gcal_clkgate u_final_sum_gate (
+      .clk       (clk),
+      .enable    (sum_final & (context4_pol == 1'(pol))),
+      .test_mode (test_mode),
+      .gated_clk (final_sum_clk)
+    );
+
+    always_ff @(posedge final_sum_clk) begin
+      final_change[pol] <= change_sum[pol];
+      final_gain[pol] <= sum_next[53:0];
     end
   end
 

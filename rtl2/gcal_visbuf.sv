@@ -4,6 +4,7 @@ module gcal_visbuf #(
   parameter int LANES = 4
 ) (
   input  logic                          clk,
+  input  logic                          test_mode,
 
   // load port writes
   input  logic                          wr_en,
@@ -76,12 +77,13 @@ module gcal_visbuf #(
 
   for (genvar s = 0; s < 16; s++) begin : g_sram
     gcal_sram_256x128 u_sram (
-      .clk   (clk),
-      .ce    (sram_ce[s]),
-      .we    (sram_we[s]),
-      .addr  (sram_addr[s]),
-      .wdata (wr_data),
-      .rdata (sram_rdata[s])
+      .clk       (clk),
+      .test_mode (test_mode),
+      .ce        (sram_ce[s]),
+      .we        (sram_we[s]),
+      .addr      (sram_addr[s]),
+      .wdata     (wr_data),
+      .rdata     (sram_rdata[s])
     );
   end
 
@@ -100,9 +102,18 @@ module gcal_visbuf #(
     for (genvar j = 0; j < LANES; j++) begin : g_lane
       localparam int L = pol * LANES + j;
 
-      always_ff @(posedge clk) begin
-        if (read_s1[L])
-          word[L] <= sram_rdata[{half_s1, 1'(pol), bank_s1[L]}];
+      // Gate the word register
+      logic word_clk;
+
+      gcal_clkgate u_word_gate (
+        .clk       (clk),
+        .enable    (read_s1[L]),
+        .test_mode (test_mode),
+        .gated_clk (word_clk)
+      );
+
+      always_ff @(posedge word_clk) begin
+        word[L] <= sram_rdata[{half_s1, 1'(pol), bank_s1[L]}];
       end
 
       // Select one visibility and move it to the lane. A late lane takes element 0
