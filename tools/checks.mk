@@ -51,3 +51,42 @@ scan-shift: $(if $(SCAN_NETLIST),$(SCAN_NETLIST),$(SCAN_DB))
 		echo "scan-shift: simulator exit $$?" ) 2>&1 | tee $(SCAN_DIR)/sim.log | grep --line-buffered -E '^(scan|ERROR)'
 	@if grep -qx 'scan-shift: simulator exit 0' $(SCAN_DIR)/sim.log && grep -qx PASS $(SCAN_DIR)/sim.log \
 		&& ! grep -q '^ERROR' $(SCAN_DIR)/sim.log; then echo PASS; else echo FAIL; exit 1; fi
+
+# release 2.0 against release 1.2
+# The golden is release 1.2's patched RTL; the candidate is release 2.0's synthesized netlist, which the flow's
+# own check proves equal to the 2.0 RTL. Each library clock gate is read as the enable of the registers behind
+# it (clock_gates: as_enables). The SRAM clock pins are moved ahead of their gates in a copy of the netlist
+# (tools/sram_clocks.py), because SRAMs are compared at their pins: the check leaves the 20 SRAM clock gates
+# out and decides the rest. Setup as in CHECK_EQUIVALENCE, in a folder of its own.
+EQ12_DIR = $(realpath build)/gcal2/equivalence_1_2
+EQ12_RTL = $(shell sed -e 's,//.*,,' -e 's,\#.*,,' build/gcal_eco2/src/rtl/files.f | grep -v '^+')
+
+.PHONY: gcal2-equivalence-1.2
+gcal2-equivalence-1.2: eco2-sources gcal2-synth
+	rm -rf $(EQ12_DIR) && mkdir -p $(EQ12_DIR)/in
+	gatesyn ref --top gcal --threads $(THREADS) --remove-port scan_out --findings $(EQ12_DIR)/in/findings.txt \
+		$(foreach lib,$(EQ_LIBS),--lib $(lib)) -o $(EQ12_DIR)/in/ref.v $(EQ12_RTL)
+	python3 tools/remove_ports.py scan_out < build/gcal2/synth/gcal.v | python3 tools/sram_clocks.py > $(EQ12_DIR)/in/net.v
+	cp -r build/gcal2/synth/stages $(EQ12_DIR)/in/stages
+	printf '%s\n' \
+		"input_paths:" \
+		"  - ['in/ref.v', 'in/ref.v.boxes']" \
+		"  - ['in/net.v', 'in/ref.v.boxes']" \
+		"verilog_design1_top: 'gcal'" \
+		"verilog_design2_top: 'gcal'" \
+		"liberty_files: [$(subst $(eval) ,$(comma) ,$(EQ_LIBS:%='%'))]" \
+		"mode: replace" \
+		"golden_x: dont_care" \
+		"coarse_cells: true" \
+		"clock: [core_clk, apb_clk]" \
+		"control_rule: off" \
+		"clock_gates: as_enables" \
+		"constants: {scan_en: 0}" \
+		"reset: {core_rst_n: 0, apb_rst_n: 0}" \
+		"reset_cycles: $(EQ_RESET_CYCLES)" \
+		"hints: ['in/stages']" \
+		"threads: $(THREADS)" \
+		"budget_wall_s: $(EQ_BUDGET)" \
+		"report_json: report.json" \
+		"log_file: eqcheck.log" > $(EQ12_DIR)/job.yaml
+	cd $(EQ12_DIR) && eqcheck --config job.yaml

@@ -1,12 +1,12 @@
 # Placid-GCAL pair targets
 
 PAIR_BUILD := build/gcal_pair
-PAIR_RTL_LIST := build/gcal_eco2/src/rtl/files.f
+PAIR_RTL_LIST := rtl2/files.f
 PAIR_RTL = $(shell sed -e 's,//.*,,' -e 's,\#.*,,' $(PAIR_RTL_LIST) | grep -v '^+')
 
 .PHONY: pair-synth pair-early
 
-# synthesis of release 1.2, with each copy as a black box
+# synthesis of release 2.0, with each copy as a black box
 $(PAIR_BUILD)/synth.stamp: FORCE $(PAIR_RTL_LIST)
 	$(call pair_stamp,$(PAIR_RTL_LIST) $(PAIR_RTL) tools/synth_pair.tcl flow/settings.tcl constraints/gcal_pair_func.sdc)
 
