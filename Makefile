@@ -142,26 +142,29 @@ check-function: eco1-sources eco2-sources
 	$(SIGNOFF_RUN) signoff/gcal.toml --only lock,design,bench,coverage,mutants --out build/signoff/gcal.function
 	$(SIGNOFF_RUN) signoff/gcal_eco1.toml --only lock,design,bench,mutants --out build/signoff/gcal_eco1.function
 	$(SIGNOFF_RUN) signoff/gcal_eco2.toml --only lock,design,bench,mutants --out build/signoff/gcal_eco2.function
+	$(SIGNOFF_RUN) signoff/gcal2.toml --only lock,design,bench,coverage,mutants --out build/signoff/gcal2.function
 	$(SIGNOFF_RUN) signoff/gcal_pair.toml --only lock,design,bench --out build/signoff/gcal_pair.function
 
 check: check-model check-function place check-floorplan equivalence early finish check-route equivalence-final \
 	clock-report gds views reset-x scan-shift eco1-early eco1-route eco1-check-floorplan eco1 eco1-check-route \
 	eco1-equivalence eco1-reset-x eco1-scan-shift eco1-check-spares eco2-layout eco2 eco2-check-route eco2-equivalence \
-	eco2-reset-x eco2-scan-shift eco2-check-spares pair-early pair-layout pair-check-seam
+	eco2-reset-x eco2-scan-shift eco2-check-spares gcal2-place gcal2-check-floorplan gcal2-equivalence gcal2-early \
+	gcal2-finish gcal2-check-route gcal2-equivalence-final gcal2-clock-report gcal2-equivalence-1.2 pair-early \
+	pair-layout pair-check-seam
 	@echo "check: every step passed"
 
 # full sign-off of every configuration and the project's own checks
-# It rebuilds what changed, release 1.0, its two ECOs and the pair on release 1.2's views, runs the sign-off
-# command on each configuration and then every own check that the command does not make, each to its end even
-# when an earlier one failed, and lists their outcomes. It fails unless the verdicts of releases 1.0, 1.1 and
-# 1.2 are SIGNOFF PASS, the pair's is PASS or OPEN, and every own check passed.
+# It rebuilds what changed, release 1.0, its two ECOs, release 2.0 and the pair on release 2.0's views, runs
+# the sign-off command on each configuration and then every own check that the command does not make, each to
+# its end even when an earlier one failed, and lists their outcomes. It fails unless the verdicts of releases
+# 1.0, 1.1, 1.2 and 2.0 are SIGNOFF PASS, the pair's is PASS or OPEN, and every own check passed.
 SIGNOFF_CHECKS := check-route check-floorplan check-liberty clock-report equivalence-final reset-x scan-shift \
-	$(ECO1_CHECKS) $(ECO2_CHECKS) pair-flat-timing pair-check-seam
+	$(ECO1_CHECKS) $(ECO2_CHECKS) $(GCAL2_CHECKS) pair-flat-timing pair-check-seam
 SIGNOFF_SUMMARY := build/signoff/summary.txt
-SIGNOFF_CONFIGS := gcal gcal_eco1 gcal_eco2 gcal_pair
+SIGNOFF_CONFIGS := gcal gcal_eco1 gcal_eco2 gcal2 gcal_pair
 
 .PHONY: signoff
-signoff: finish gds views eco1 eco2 handoff pair-layout
+signoff: finish gds views eco1 eco2 gcal2 handoff pair-layout
 	@mkdir -p build/signoff && rm -f $(SIGNOFF_SUMMARY)
 	@for config in $(SIGNOFF_CONFIGS); do \
 		$(SIGNOFF_RUN) signoff/$$config.toml --out build/signoff/$$config $(SIGNOFF_FLAGS) | tee build/signoff/$$config.log; \
@@ -174,7 +177,7 @@ signoff: finish gds views eco1 eco2 handoff pair-layout
 	done
 	@echo "signoff: summary"; cat $(SIGNOFF_SUMMARY)
 	@grep -q '^gcal: SIGNOFF PASS' $(SIGNOFF_SUMMARY) && grep -q '^gcal_eco1: SIGNOFF PASS' $(SIGNOFF_SUMMARY) \
-		&& grep -q '^gcal_eco2: SIGNOFF PASS' $(SIGNOFF_SUMMARY) \
+		&& grep -q '^gcal_eco2: SIGNOFF PASS' $(SIGNOFF_SUMMARY) && grep -q '^gcal2: SIGNOFF PASS' $(SIGNOFF_SUMMARY) \
 		&& grep -qE '^gcal_pair: SIGNOFF (PASS|OPEN)' $(SIGNOFF_SUMMARY) \
 		&& ! grep -q ': FAIL$$' $(SIGNOFF_SUMMARY) || { echo "signoff: FAIL"; exit 1; }
 	@echo "signoff: every sign-off verdict and own check as required"

@@ -3,15 +3,15 @@ design = "designs/gcal_pair.json"
 
 # where the hardened copy's views stand; -D gcal_views=DIR points elsewhere
 [vars]
-gcal_views = "build/gcal_eco2/views"
+gcal_views = "build/gcal2/views"
 
 [files]
 synth = "build/gcal_pair/synth/gcal_pair.v"
 def = "build/gcal_pair/final.def"
 gds = "build/gcal_pair/gcal_pair.gds"
 
-# Each copy's power is the hardened block's own, taken from the release-1.2 run's report named under
-# [[macro]] below (power_mw of that ECO's whole sign-off), so it follows that run without a figure here. A
+# Each copy's power is the hardened block's own, taken from the release-2.0 run's report named under
+# [[macro]] below (power_mw of that release's whole sign-off), so it follows that run without a figure here. A
 # run without that report counts each copy at 0 mW, so the pair's power and drop count only after the
 # macro's whole run, the order that make signoff keeps.
 
@@ -23,10 +23,10 @@ sdc = ["constraints/gcal_pair_func.sdc"]
 name = "shift"
 sdc = ["constraints/gcal_pair_shift.sdc"]
 
-# hardened copy, written by the release-1.2 ECO of the macro, signed off by its own configuration
+# hardened copy, written by the release-2.0 flow of the macro, signed off by its own configuration
 [[macro]]
 name = "gcal"
-report = "build/signoff/gcal_eco2/report.json"
+report = "build/signoff/gcal2/report.json"
 lef = "$gcal_views/gcal.lef"
 gds = "$gcal_views/gcal.gds"
 lib = { slow = "$gcal_views/gcal_ss.lib", typical = "$gcal_views/gcal_tt.lib", fast = "$gcal_views/gcal_ff.lib" }

@@ -140,18 +140,18 @@ $(ECO2)/eco.png: $(ECO2)/final.odb $(ECO2)/spares.csv flow/eco2/image.py
 eco2-image: $(ECO2)/final.png $(ECO2)/eco.png
 
 # list of the spare cells, their places and their state
-# The page doc/spares.rst is generated from the routed layout and committed; eco2-check-spares fails when it
+# The page doc/spares_release_1_2.rst is generated from the routed layout and committed; eco2-check-spares fails when it
 # no longer equals the layout's list.
-.PHONY: eco2-spares eco2-check-spares eco2-net-changes eco2-drc-windows handoff
+.PHONY: eco2-spares eco2-check-spares eco2-net-changes eco2-drc-windows handoff-1.2
 $(ECO2)/spares.csv: $(ECO2)/final.odb flow/eco2/spares.py
 	python3 flow/eco2/spares.py --def $(ECO2)/final.def --release "release 1.2" --csv $@ --rst $(ECO2)/spares.rst
 
 eco2-spares: $(ECO2)/spares.csv
-	cp $(ECO2)/spares.rst doc/spares.rst
+	cp $(ECO2)/spares.rst doc/spares_release_1_2.rst
 
 eco2-check-spares: $(ECO2)/final.odb flow/eco2/spares.py
 	python3 flow/eco2/spares.py --def $(ECO2)/final.def --release "release 1.2" --csv $(ECO2)/spares.csv \
-		--rst $(ECO2)/spares.rst --check doc/spares.rst
+		--rst $(ECO2)/spares.rst --check doc/spares_release_1_2.rst
 
 # start nets that the change rerouted, against those it touched (runs/eco2.rst)
 eco2-net-changes: $(ECO2)/final.odb flow/eco1/net_changes.py
@@ -167,7 +167,7 @@ eco2-drc-windows: $(ECO2)/final.odb flow/eco1/drc_windows.py
 		$(ECO2_DRC_RUNS)
 
 # hand-off views of release 1.2, with the list of spare cells
-handoff: $(ECO2)/views/gcal.lef $(ECO2)/views/gcal.gds flow/handoff_sdc.tcl $(ECO2)/spares.csv
+handoff-1.2: $(ECO2)/views/gcal.lef $(ECO2)/views/gcal.gds flow/handoff_sdc.tcl $(ECO2)/spares.csv
 	$(call handoff_views,$(ECO2),release 1.2,$(ECO2)/spares.csv)
 
 # own checks of the change

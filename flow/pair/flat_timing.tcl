@@ -2,7 +2,7 @@
 
 source flow/pair/settings.tcl
 set build build/gcal_pair
-set copy_build [expr {[info exists ::env(GCAL_COPY_BUILD)] ? $::env(GCAL_COPY_BUILD) : "build/gcal_eco2"}]
+set copy_build [expr {[info exists ::env(GCAL_COPY_BUILD)] ? $::env(GCAL_COPY_BUILD) : "build/gcal2"}]
 set corner $::env(GCAL_CORNER)
 
 # read one corner

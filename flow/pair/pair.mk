@@ -1,7 +1,7 @@
 # Placid-GCAL pair layout
 
 PAIR_OUT := build/gcal_pair
-PAIR_VIEWS ?= build/gcal_eco2/views
+PAIR_VIEWS ?= build/gcal2/views
 PAIR_VIEW_FILES := $(addprefix $(PAIR_VIEWS)/,gcal.lef gcal.gds gcal.v gcal_ss.lib gcal_tt.lib gcal_ff.lib)
 PAIR_COMMON := flow/pair/common.tcl flow/port_buffers.tcl flow/pair/settings.tcl constraints/gcal_pair_func.sdc
 PYTHON_EXE ?= python3

@@ -5,7 +5,7 @@ set pair(top) gcal_pair
 set pair(block) gcal
 set pair(copies) {u_copy0 u_copy1}
 set pair(platform) $::env(FLOW_HOME)/platforms/asap7
-set pair(views) [expr {[info exists ::env(GCAL_VIEWS)] ? $::env(GCAL_VIEWS) : "build/gcal_eco2/views"}]
+set pair(views) [expr {[info exists ::env(GCAL_VIEWS)] ? $::env(GCAL_VIEWS) : "build/gcal2/views"}]
 set pair(netlist) build/gcal_pair/synth/gcal_pair.v
 set pair(sdc) constraints/gcal_pair_func.sdc
 set pair(shift_sdc) constraints/gcal_pair_shift.sdc
