@@ -19,3 +19,9 @@ proc route_in_detail {bottom top end_iteration seconds report} {
 proc extract_for_timing {rules} {
     extract_parasitics -for_timing -ext_model_file $rules
 }
+
+# estimate wires from the extraction rules
+# -flow keeps the rules in force over the platform's own set_wire_rc and set_layer_rc.
+proc estimate_from_rules {rules} {
+    set_extraction_rules_file -flow $rules
+}
