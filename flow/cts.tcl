@@ -51,6 +51,10 @@ puts "cts: every stream pin lies clear of the M6 straps"
 # times its resistance and would stretch the tree.
 set_wire_rc -clock -layer $cts(wire_layer)
 
+# A level that names cts(estimate_rules) estimates every wire from the extraction rules instead, so that
+# the tree is balanced on the figures that the routed layout is timed with.
+if {[info exists cts(estimate_rules)]} { estimate_from_rules $design(platform)/$cts(estimate_rules) }
+
 # give each SRAM clock pin a buffer of its own
 # Each SRAM clock pin leaves the clock net for a buffer beside the pin before the tree is built, so that the
 # builder takes the buffer as a branch of the register tree and balances the SRAM with the registers. Left
@@ -78,8 +82,32 @@ foreach inst [$block getInsts] {
         -location $location -buffer_name clkbuf_sram_$index -net_name clknet_sram_$index
     incr index
 }
+
+# move large clock gates to their registers
+# The placer sets a gate over a whole unit by its enable logic, often far from the registers it clocks, and
+# that gate's tree then starts with a long trunk which routes slower than the tree's estimate. A level that
+# gives cts(gate_sinks) moves every gate with at least that many sinks to the centre of its sinks.
+set centred 0
+if {[info exists cts(gate_sinks)]} {
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set sinks 0
+        set sum_x 0
+        set sum_y 0
+        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [$iterm getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+            incr sinks
+        }
+        if {$sinks < $cts(gate_sinks)} continue
+        $inst setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
+        incr centred
+    }
+}
 detailed_placement
-puts "cts: $index SRAM clock pins moved behind buffers of their own, $gated SRAM clock gates moved beside their pins"
+puts "cts: $index SRAM clock pins moved behind buffers of their own, $gated SRAM clock gates moved beside their pins, $centred clock gates moved to the centre of their sinks"
 
 # build the trees
 # The builder takes every clock net from the ports down, the four gated nets and the SRAM branches

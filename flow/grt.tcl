@@ -7,6 +7,10 @@ set ::clock_tree_built 1
 read_sdc $synth(sdc)
 source $design(platform)/setRC.tcl
 set_wire_rc -clock -layer $cts(wire_layer)
+if {[info exists cts(estimate_rules)]} {
+    source tools/backend_hooks.tcl
+    estimate_from_rules $design(platform)/$cts(estimate_rules)
+}
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $floorplan(min_layer)-$floorplan(max_layer) -clock $floorplan(min_layer)-$floorplan(max_layer)
 set_dont_use $cts(dont_use)

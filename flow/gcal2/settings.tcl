@@ -21,3 +21,10 @@ set spares(units) {
     g_pol[1].g_lane[0] 1 g_pol[1].g_lane[1] 1 g_pol[1].g_lane[2] 1 g_pol[1].g_lane[3] 1
 }
 set spares(grid) 8
+
+# clock tree
+# Every clock gate over 64 registers or more stands at the centre of its registers before the tree is built.
+set cts(gate_sinks) 64
+# The tree and the global route estimate wires from the extraction rules, because the platform's wire
+# values put the gated branches in the middle of the band 30 to 40 ps early against their extracted arrival.
+set cts(estimate_rules) rcx_patterns.rules
