@@ -375,20 +375,22 @@ module gcal #(
       localparam int L = pol * LANES + j;
 
       gcal_lane u_lane (
-        .clk        (lane_clk[pol]),
-        .rst        (core_rst),
-        .test_mode  (test_mode),
-        .in_valid   (lane_valid[L]),
-        .in_first   (lane_first),
-        .in_last    (lane_last),
-        .in_v       (lane_v[L]),
-        .in_w       (lane_w[pol]),
-        .in_wsq     (lane_wsq[pol]),
-        .in_own     (lane_own[L]),
-        .out_valid  (lane_out_valid[L]),
-        .out_num_re (lane_num_re[L]),
-        .out_num_im (lane_num_im[L]),
-        .out_wpp    (lane_wpp[L])
+        .clk         (lane_clk[pol]),
+        .free_clk    (core_clk),
+        .gate_enable (lane_gate_en[pol]),
+        .rst         (core_rst),
+        .test_mode   (test_mode),
+        .in_valid    (lane_valid[L]),
+        .in_first    (lane_first),
+        .in_last     (lane_last),
+        .in_v        (lane_v[L]),
+        .in_w        (lane_w[pol]),
+        .in_wsq      (lane_wsq[pol]),
+        .in_own      (lane_own[L]),
+        .out_valid   (lane_out_valid[L]),
+        .out_num_re  (lane_num_re[L]),
+        .out_num_im  (lane_num_im[L]),
+        .out_wpp     (lane_wpp[L])
       );
     end
   end
@@ -403,6 +405,8 @@ module gcal #(
 
   gcal_update u_update (
     .clk            (update_clk),
+    .free_clk       (core_clk),
+    .gate_enable    (update_gate_en),
     .rst            (core_rst),
     .test_mode      (test_mode),
     .ratio          (ratio),

@@ -2,6 +2,8 @@
 
 module gcal_lane (
   input  logic        clk,
+  input  logic        free_clk,
+  input  logic        gate_enable,
   input  logic        rst,
   input  logic        test_mode,
   input  logic        in_valid,
@@ -45,9 +47,11 @@ module gcal_lane (
   // gate the own |w|^2
   logic own_wsq_clk;
 
+  // The lane's own gates take the free clock with the lane's enable ANDed in, so that they stand one
+  // gate deep in the clock tree rather than behind the lane gate.
   gcal_clkgate u_own_wsq_gate (
-    .clk       (clk),
-    .enable    (in_valid & in_own),
+    .clk       (free_clk),
+    .enable    (gate_enable & (in_valid & in_own)),
     .test_mode (test_mode),
     .gated_clk (own_wsq_clk)
   );
@@ -218,8 +222,8 @@ module gcal_lane (
   logic out_wpp_clk;
 
   gcal_clkgate u_out_wpp_gate (
-    .clk       (clk),
-    .enable    (entry_last),
+    .clk       (free_clk),
+    .enable    (gate_enable & entry_last),
     .test_mode (test_mode),
     .gated_clk (out_wpp_clk)
   );

@@ -320,9 +320,11 @@ module gcal_load (
   // Gate the staged word
   logic stage_clk;
 
+  // The gates of the capture datapath take the port's clock with the capture gate's enable ANDed in,
+  // so that they stand one gate deep in the clock tree.
   gcal_clkgate u_stage_gate (
-    .clk       (gated_clk),
-    .enable    (fwd_valid),
+    .clk       (clk),
+    .enable    (gate_enable & fwd_valid),
     .test_mode (test_mode),
     .gated_clk (stage_clk)
   );
@@ -468,8 +470,8 @@ module gcal_load (
   logic x_word_clk;
 
   gcal_clkgate u_x_word_gate (
-    .clk       (gated_clk),
-    .enable    (start | (accept && expect_now < 12'd32 && !expect_now[0])),
+    .clk       (clk),
+    .enable    (gate_enable & (start | (accept && expect_now < 12'd32 && !expect_now[0]))),
     .test_mode (test_mode),
     .gated_clk (x_word_clk)
   );
@@ -482,8 +484,8 @@ module gcal_load (
   logic write_clk;
 
   gcal_clkgate u_write_gate (
-    .clk       (gated_clk),
-    .enable    (accept),
+    .clk       (clk),
+    .enable    (gate_enable & accept),
     .test_mode (test_mode),
     .gated_clk (write_clk)
   );
@@ -539,8 +541,8 @@ module gcal_load (
   logic fill_clk;
 
   gcal_clkgate u_fill_gate (
-    .clk       (gated_clk),
-    .enable    (wv_rd_en),
+    .clk       (clk),
+    .enable    (gate_enable & wv_rd_en),
     .test_mode (test_mode),
     .gated_clk (fill_clk)
   );
@@ -554,8 +556,8 @@ module gcal_load (
   logic model_clk;
 
   gcal_clkgate u_model_gate (
-    .clk       (gated_clk),
-    .enable    (fill_read),
+    .clk       (clk),
+    .enable    (gate_enable & fill_read),
     .test_mode (test_mode),
     .gated_clk (model_clk)
   );

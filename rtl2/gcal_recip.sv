@@ -2,6 +2,8 @@
 
 module gcal_recip (
   input  logic        clk,
+  input  logic        free_clk,
+  input  logic        gate_enable,
   input  logic        rst,
   input  logic        test_mode,
   input  logic        in_valid,
@@ -99,7 +101,7 @@ module gcal_recip (
   logic [UNITS-1:0] unit_tie;
   logic [UNITS-1:0] unit_power;
   logic [UNITS-1:0] unit_zero;
-  logic [5:0]       unit_shift [UNITS];
+  logic [UNITS-1:0][5:0] unit_shift;
 
   for (genvar unit = 0; unit < UNITS; unit++) begin : divider
     logic        full;
@@ -138,9 +140,10 @@ module gcal_recip (
     // gate the divisor and the job flags
     logic divisor_clk;
 
+    // The divider's gates take the free clock with the update unit's enable ANDed in, one gate deep.
     gcal_clkgate u_divisor_gate (
-      .clk       (clk),
-      .enable    (load),
+      .clk       (free_clk),
+      .enable    (gate_enable & load),
       .test_mode (test_mode),
       .gated_clk (divisor_clk)
     );
@@ -156,8 +159,8 @@ module gcal_recip (
     logic remainder_clk;
 
     gcal_clkgate u_remainder_gate (
-      .clk       (clk),
-      .enable    (load | (count != '0)),
+      .clk       (free_clk),
+      .enable    (gate_enable & (load | (count != '0))),
       .test_mode (test_mode),
       .gated_clk (remainder_clk)
     );
@@ -172,8 +175,8 @@ module gcal_recip (
     logic quotient_clk;
 
     gcal_clkgate u_quotient_gate (
-      .clk       (clk),
-      .enable    (~load & (count != '0)),
+      .clk       (free_clk),
+      .enable    (gate_enable & (~load & (count != '0))),
       .test_mode (test_mode),
       .gated_clk (quotient_clk)
     );

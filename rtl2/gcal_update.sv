@@ -2,6 +2,8 @@
 
 module gcal_update (
   input  logic        clk,
+  input  logic        free_clk,
+  input  logic        gate_enable,
   input  logic        rst,
   input  logic        test_mode,
   input  logic [15:0] ratio,
@@ -55,6 +57,8 @@ module gcal_update (
 
   gcal_recip recip (
     .clk(clk),
+    .free_clk(free_clk),
+    .gate_enable(gate_enable),
     .rst(rst),
     .test_mode(test_mode),
     .in_valid(job_valid),
@@ -66,7 +70,7 @@ module gcal_update (
   );
 
   // job queue
-  job_t             queue [QUEUE];
+  job_t [QUEUE-1:0] queue;
   logic [QUEUE-1:0] queue_full;
   logic [QUEUE-1:0] queue_alive;
   logic [QUEUE-1:0] queue_pol;
@@ -77,9 +81,11 @@ module gcal_update (
   for (genvar entry = 0; entry < QUEUE; entry++) begin : queue_entry
     logic queue_entry_clk;
 
+  // The unit's own gates take the free clock with the unit's enable ANDed in, so that they stand one
+  // gate deep in the clock tree rather than behind the update gate.
     gcal_clkgate u_queue_entry_gate (
-      .clk       (clk),
-      .enable    (job_valid & (write_index == 3'(entry))),
+      .clk       (free_clk),
+      .enable    (gate_enable & (job_valid & (write_index == 3'(entry)))),
       .test_mode (test_mode),
       .gated_clk (queue_entry_clk)
     );
@@ -155,8 +161,8 @@ module gcal_update (
   logic context1_clk;
 
   gcal_clkgate u_context1_gate (
-    .clk       (clk),
-    .enable    (recip_valid),
+    .clk       (free_clk),
+    .enable    (gate_enable & recip_valid),
     .test_mode (test_mode),
     .gated_clk (context1_clk)
   );
@@ -178,8 +184,8 @@ module gcal_update (
   logic operand_clk;
 
   gcal_clkgate u_operand_gate (
-    .clk       (clk),
-    .enable    (recip_valid | phase[1]),
+    .clk       (free_clk),
+    .enable    (gate_enable & (recip_valid | phase[1])),
     .test_mode (test_mode),
     .gated_clk (operand_clk)
   );
@@ -311,8 +317,8 @@ module gcal_update (
   logic context2_clk;
 
   gcal_clkgate u_context2_gate (
-    .clk       (clk),
-    .enable    (phase[4]),
+    .clk       (free_clk),
+    .enable    (gate_enable & phase[4]),
     .test_mode (test_mode),
     .gated_clk (context2_clk)
   );
@@ -363,15 +369,15 @@ module gcal_update (
   logic new_im_clk;
 
   gcal_clkgate u_new_re_gate (
-    .clk       (clk),
-    .enable    (phase[6]),
+    .clk       (free_clk),
+    .enable    (gate_enable & phase[6]),
     .test_mode (test_mode),
     .gated_clk (new_re_clk)
   );
 
   gcal_clkgate u_new_im_gate (
-    .clk       (clk),
-    .enable    (phase[7]),
+    .clk       (free_clk),
+    .enable    (gate_enable & phase[7]),
     .test_mode (test_mode),
     .gated_clk (new_im_clk)
   );
@@ -402,8 +408,8 @@ module gcal_update (
   logic context3_clk;
 
   gcal_clkgate u_context3_gate (
-    .clk       (clk),
-    .enable    (phase[7]),
+    .clk       (free_clk),
+    .enable    (gate_enable & phase[7]),
     .test_mode (test_mode),
     .gated_clk (context3_clk)
   );
@@ -501,8 +507,8 @@ module gcal_update (
 
   // gate the output gain
   gcal_clkgate u_out_g_gate (
-    .clk       (clk),
-    .enable    (phase[8]),
+    .clk       (free_clk),
+    .enable    (gate_enable & phase[8]),
     .test_mode (test_mode),
     .gated_clk (out_g_clk)
   );
@@ -513,15 +519,15 @@ module gcal_update (
 
   // gate the output element parts
   gcal_clkgate u_out_w_re_gate (
-    .clk       (clk),
-    .enable    (phase[10]),
+    .clk       (free_clk),
+    .enable    (gate_enable & phase[10]),
     .test_mode (test_mode),
     .gated_clk (out_w_re_clk)
   );
 
   gcal_clkgate u_out_w_im_gate (
-    .clk       (clk),
-    .enable    (phase[11]),
+    .clk       (free_clk),
+    .enable    (gate_enable & phase[11]),
     .test_mode (test_mode),
     .gated_clk (out_w_im_clk)
   );
@@ -550,8 +556,8 @@ module gcal_update (
   logic context4_clk;
 
   gcal_clkgate u_context4_gate (
-    .clk       (clk),
-    .enable    (phase[11]),
+    .clk       (free_clk),
+    .enable    (gate_enable & phase[11]),
     .test_mode (test_mode),
     .gated_clk (context4_clk)
   );
@@ -641,8 +647,8 @@ module gcal_update (
   end
 
   // accumulate: sum |d|^2 in phases 10 and 11, sum |g|^2 in 12 and 13
-  logic [54:0] change_sum [2];
-  logic [53:0] gain_sum [2];
+  logic [1:0][54:0] change_sum;
+  logic [1:0][53:0] gain_sum;
   logic        sum_pol;
   logic        sum_first;
   logic        sum_alive;
@@ -671,15 +677,15 @@ module gcal_update (
     logic gain_sum_clk;
 
     gcal_clkgate u_change_sum_gate (
-      .clk       (clk),
-      .enable    (abandon[pol] | (sum_alive & (sum_pol == 1'(pol)) & sum_change)),
+      .clk       (free_clk),
+      .enable    (gate_enable & (abandon[pol] | (sum_alive & (sum_pol == 1'(pol)) & sum_change))),
       .test_mode (test_mode),
       .gated_clk (change_sum_clk)
     );
 
     gcal_clkgate u_gain_sum_gate (
-      .clk       (clk),
-      .enable    (abandon[pol] | (sum_alive & (sum_pol == 1'(pol)) & ~sum_change)),
+      .clk       (free_clk),
+      .enable    (gate_enable & (abandon[pol] | (sum_alive & (sum_pol == 1'(pol)) & ~sum_change))),
       .test_mode (test_mode),
       .gated_clk (gain_sum_clk)
     );
@@ -698,8 +704,8 @@ module gcal_update (
 
   // Hold the final sums of an iteration for the test, so that the next
   // iteration of the same polarization may start accumulating at once.
-  logic [54:0] final_change [2];
-  logic [53:0] final_gain [2];
+  logic [1:0][54:0] final_change;
+  logic [1:0][53:0] final_gain;
 
   assign sum_final = phase[13] & context4_alive & context4_last;
 
@@ -708,8 +714,8 @@ module gcal_update (
     logic final_sum_clk;
 
     gcal_clkgate u_final_sum_gate (
-      .clk       (clk),
-      .enable    (sum_final & (context4_pol == 1'(pol))),
+      .clk       (free_clk),
+      .enable    (gate_enable & (sum_final & (context4_pol == 1'(pol)))),
       .test_mode (test_mode),
       .gated_clk (final_sum_clk)
     );
