@@ -649,6 +649,25 @@ SDC leaves ``test_mode`` and ``scan_en`` free so that hold in scan shift is
 repaired on gated registers too, while the sign-off modes hold them by case
 analysis.
 
+Release 2.0 gates the clock wherever a register or an SRAM holds. Each SRAM
+wrapper clocks its SRAM through a gate of its own whose enable is the SRAM's
+``ce``, so an SRAM sees a clock edge only in a cycle in which it is read or
+written. The kit's model drives ``rd_out`` unknown on an edge with ``ce`` low,
+and 2.0's SRAM holds its last word instead, which no reader sees: every reader
+takes ``rdata`` only in the cycle after its own read. Every register group of
+8 bits or more that loads in fewer than half of the sustained workload's cycles
+sits behind a gate whose enable is the group's load condition, and has no hold
+multiplexer. A group that is reset has the active reset ORed into its enable. A
+group that holds through a reset, because its load lies in the reset's else
+branch, has the reset's complement ANDed into its enable, so that it holds
+exactly as before. A gate inside the lanes, the update unit or the load
+pipeline takes the free clock with that unit's enable ANDed into its own, so
+that every gate stands one level deep in the tree. ``hold_enable_q``, on
+``apb_clk``, selects data behind the gate of the core's configuration shadow and
+never drives a gate's enable. Every gate passes the clock when ``test_mode`` is
+1, so the registers shift and capture as in release 1.2, and the gates' enables
+are not observed by scan.
+
 
 Floorplan and clocking
 ----------------------
@@ -790,6 +809,13 @@ a separate trunk with many gated branches exceeded the skew limit on ASAP7. The
 SRAM clock pins join the register tree. The skew is measured at every corner by
 the project's script.
 
+In release 2.0 each SRAM's clock gate stands beside its clock pin and joins the
+register tree there, and each gate over 64 registers or more is moved to the
+centre of its registers before the tree is built. The tree and the global route
+estimate wires from the extraction rules, because the platform's wire values
+put the gated branches in the middle of the band 30 to 40 ps early against
+their extracted arrival.
+
 Power grid
 ~~~~~~~~~~
 
@@ -868,6 +894,18 @@ long and wide new nets are driven through the groups' BUF spares, and every
 other net is held while the changed nets are routed, so that the router
 redraws no other wire. The routed netlist is proved equal to the synthesized
 patched RTL.
+
+Release 2.0 is laid out anew and is the base of later changes, so its spare
+groups follow what release 1.2 needed. A group holds two flops, two each of
+NAND2, NOR2 and inverters, an AND-OR, an XOR, an AOI21, an OAI21, two buffers of
+six times the unit drive, a tie-high cell and the tie-low cell that holds every
+input, at two to six times the drive of 1.1's cells. Its 34 groups stand at the
+control logic of each unit, at the centres of a k-means clustering of the
+unit's flops: four at the register file and at the sequencer, two at the load
+port, the result chain, the update unit, the broadcast and the visibility
+buffer, one at each lane and eight on a row across the logic band. The groups
+are added after the stitch, so their flops stay off the chains, and the
+placement holds them where they were put while it places the rest.
 
 
 

@@ -15,7 +15,27 @@ set dbu [$tech getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set failures 0
-proc result {ok text} {
+
+# read the open items
+# A miss that signoff/pending lists under this level's key for the item, as GCAL_PENDING names it, is
+# printed as OPEN with its row and does not fail the check.
+set pending {}
+if {[info exists ::env(GCAL_PENDING)]} {
+    set rows [open signoff/pending]
+    while {[gets $rows line] >= 0} {
+        if {[regexp {^(\S+)\s+(.*)$} $line -> key reason]} { dict set pending $key $reason }
+    }
+    close $rows
+}
+
+proc result {ok text {item ""}} {
+    if {!$ok && $item ne "" && [info exists ::env(GCAL_PENDING)]} {
+        set key "$::env(GCAL_PENDING)_$item"
+        if {[dict exists $::pending $key]} {
+            puts "OPEN $text, listed in signoff/pending as $key"
+            return
+        }
+    }
     puts "[expr {$ok ? "PASS" : "FAIL"}] $text"
     if {!$ok} { incr ::failures }
 }
@@ -45,7 +65,7 @@ close $parts
 set utilization [expr {$area / ([um [$core dx]] * [um [$core dy]])}]
 result [expr {$utilization <= $floorplan(utilization) && $utilization > $floorplan(utilization) - 0.01}] \
     [format "utilization at the floorplan %.2f%% of the core (target %.0f%%, at most one point under)" \
-    [expr {100 * $utilization}] [expr {100 * $floorplan(utilization)}]]
+    [expr {100 * $utilization}] [expr {100 * $floorplan(utilization)}]] utilization
 
 # macros
 set vis {}

@@ -110,7 +110,7 @@ detailed_placement
 puts "cts: $index SRAM clock pins moved behind buffers of their own, $gated SRAM clock gates moved beside their pins, $centred clock gates moved to the centre of their sinks"
 
 # build the trees
-# The builder takes every clock net from the ports down, the four gated nets and the SRAM branches
+# The builder takes every clock net from the ports down, the gated nets and the SRAM branches
 # included, and balances gated and free branches together.
 build_clock_tree $cts(root_buffer) $cts(buffers) $cts(max_skew) $cts(max_slew)
 

@@ -13,10 +13,10 @@ set_dont_use $cts(dont_use)
 file delete $build/reports/eco.rpt
 
 # find the violations of the loaded constraints
-proc failing {sides} {
+proc failing {sides {prefix ""}} {
     foreach corner $::corners(loaded) {
         foreach side $sides {
-            if {[sta::worst_slack -$side -scene $corner] < 0} { return 1 }
+            if {[sta::worst_slack -$side -scene $prefix$corner] < 0} { return 1 }
         }
     }
     return 0
@@ -72,5 +72,17 @@ foreach corner $corners(loaded) {
 }
 set_propagated_clock [all_clocks]
 extract_for_timing $design(platform)/$finish(rules)
+
+# repair setup again after the shift repair
+# A hold buffer that the shift repair puts on a register's output can also delay its functional path, such
+# as a stream output whose register feeds a scan input too. A level that sets eco(setup_after_shift)
+# repairs setup once more, in both modes, where the flow constraints now fail, and saves again.
+if {[info exists eco(setup_after_shift)] && [failing max flow_]} {
+    repair_routed max
+    extract_for_timing $design(platform)/$finish(rules)
+    report_corners eco_setup_repaired flow_
+    write_db $build/eco.odb
+    write_def $build/eco.def
+}
 report_corners eco flow_
 puts "eco: done"

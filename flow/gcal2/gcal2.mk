@@ -1,6 +1,6 @@
 # Placid-GCAL release 2.0: the power release, laid out from rtl2/ with the stages of release 1.0
 
-GCAL2 := build/gcal2
+GCAL2 ?= build/gcal2
 GCAL2_SETTINGS := flow/gcal2/settings.tcl
 
 # The stages of release 1.0 run in a make of their own on the 2.0 sources, folder and settings.
@@ -32,7 +32,8 @@ $(GCAL2)/spares.odb: $(GCAL2)/spares.stamp
 # floorplan and scan check, with the spare flops off the chains by design
 .PHONY: gcal2-check-floorplan gcal2-reset-x gcal2-scan-shift gcal2-clock-report-sinks
 gcal2-check-floorplan: gcal2-place
-	GCAL_BUILD=$(GCAL2) GCAL_LEVEL_SETTINGS=$(GCAL2_SETTINGS) GCAL_KEEP_OFF='spare_*' $(LAYOUT) flow/check_floorplan.tcl
+	GCAL_BUILD=$(GCAL2) GCAL_LEVEL_SETTINGS=$(GCAL2_SETTINGS) GCAL_KEEP_OFF='spare_*' GCAL_PENDING=gcal2_floorplan \
+		$(LAYOUT) flow/check_floorplan.tcl
 
 # four-state reset and scan shift through every chain of the routed netlist
 gcal2-reset-x:

@@ -28,3 +28,8 @@ set cts(gate_sinks) 64
 # The tree and the global route estimate wires from the extraction rules, because the platform's wire
 # values put the gated branches in the middle of the band 30 to 40 ps early against their extracted arrival.
 set cts(estimate_rules) rcx_patterns.rules
+
+# routed ECO
+# The scan shift repair put a hold buffer on the output of stream register fwd_data[82], which feeds the
+# next flop's scan input and the port, and cost that port 17 ps of setup.
+set eco(setup_after_shift) 1
