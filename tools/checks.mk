@@ -57,8 +57,9 @@ scan-shift: $(if $(SCAN_NETLIST),$(SCAN_NETLIST),$(SCAN_DB))
 # own check proves equal to the 2.0 RTL. Each library clock gate is read as the enable of the registers behind
 # it (clock_gates: as_enables). The SRAM clock pins are moved ahead of their gates in a copy of the netlist
 # (tools/sram_clocks.py), because SRAMs are compared at their pins: the check leaves the 20 SRAM clock gates
-# out and decides the rest. Setup as in CHECK_EQUIVALENCE, in a folder of its own.
-EQ12_DIR = $(realpath build)/gcal2/equivalence_1_2
+# out and decides the rest. test_mode is held low with scan_en, as in the func mode, because it opens every
+# gate of 2.0 and only four of 1.2. Setup as in CHECK_EQUIVALENCE, in a folder of its own.
+EQ12_DIR = $(realpath $(GCAL2))/equivalence_1_2
 EQ12_RTL = $(shell sed -e 's,//.*,,' -e 's,\#.*,,' build/gcal_eco2/src/rtl/files.f | grep -v '^+')
 
 .PHONY: gcal2-equivalence-1.2
@@ -66,8 +67,8 @@ gcal2-equivalence-1.2: eco2-sources gcal2-synth
 	rm -rf $(EQ12_DIR) && mkdir -p $(EQ12_DIR)/in
 	gatesyn ref --top gcal --threads $(THREADS) --remove-port scan_out --findings $(EQ12_DIR)/in/findings.txt \
 		$(foreach lib,$(EQ_LIBS),--lib $(lib)) -o $(EQ12_DIR)/in/ref.v $(EQ12_RTL)
-	python3 tools/remove_ports.py scan_out < build/gcal2/synth/gcal.v | python3 tools/sram_clocks.py > $(EQ12_DIR)/in/net.v
-	cp -r build/gcal2/synth/stages $(EQ12_DIR)/in/stages
+	python3 tools/remove_ports.py scan_out < $(GCAL2)/synth/gcal.v | python3 tools/sram_clocks.py > $(EQ12_DIR)/in/net.v
+	cp -r $(GCAL2)/synth/stages $(EQ12_DIR)/in/stages
 	printf '%s\n' \
 		"input_paths:" \
 		"  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -81,7 +82,7 @@ gcal2-equivalence-1.2: eco2-sources gcal2-synth
 		"clock: [core_clk, apb_clk]" \
 		"control_rule: off" \
 		"clock_gates: as_enables" \
-		"constants: {scan_en: 0}" \
+		"constants: {scan_en: 0, test_mode: 0}" \
 		"reset: {core_rst_n: 0, apb_rst_n: 0}" \
 		"reset_cycles: $(EQ_RESET_CYCLES)" \
 		"hints: ['in/stages']" \
