@@ -9,8 +9,10 @@ instance = re.compile(r'\n  (\w+) (\\\S+|\w+)\s+\((.*?)\n  \);', re.S)
 pin = re.compile(r'\.(\w+)\(([^()]*)\)')
 
 # The checker compares SRAMs at their pins, so a clock that 2.0 gates to the SRAM's accesses differs at the
-# pin from 1.2's free clock, although the SRAM does nothing on an edge with ce low. The copy takes the SRAM
-# gates out of the check, which then decides every register and every other clock gate.
+# pin from 1.2's free clock. An edge with ce low writes nothing, but the kit's model drives rd_out unknown
+# there, where 2.0's SRAM holds its last word; every reader takes rdata only in the cycle after its own read,
+# which this check does not decide. The copy takes the SRAM gates out of the check, which then decides every
+# register and every other clock gate.
 
 # collect the clock gates of the SRAM wrappers
 gate_input = {}
