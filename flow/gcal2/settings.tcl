@@ -33,3 +33,7 @@ set cts(estimate_rules) rcx_patterns.rules
 # The scan shift repair put a hold buffer on the output of stream register fwd_data[82], which feeds the
 # next flop's scan input and the port, and cost that port 17 ps of setup.
 set eco(setup_after_shift) 1
+# The routed ECO repairs hold to 8 ps, because with the flow's 3 ps the sign-off's hold at FF came out at
+# 3.4 ps on a scan input between two gated branches (u_seq.wb_g[11] to u_load.l1_data[4]), under the
+# 3.7 ps of release 1.2.
+set eco(hold_margin) 8
