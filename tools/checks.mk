@@ -60,6 +60,7 @@ scan-shift: $(if $(SCAN_NETLIST),$(SCAN_NETLIST),$(SCAN_DB))
 # out and decides the rest. test_mode is held low with scan_en, as in the func mode, because it opens every
 # gate of 2.0 and only four of 1.2. Setup as in CHECK_EQUIVALENCE, in a folder of its own.
 EQ12_DIR = $(realpath $(GCAL2))/equivalence_1_2
+EQ12_BUDGET ?= 1200
 EQ12_RTL = $(shell sed -e 's,//.*,,' -e 's,\#.*,,' build/gcal_eco2/src/rtl/files.f | grep -v '^+')
 
 .PHONY: gcal2-equivalence-1.2
@@ -87,7 +88,7 @@ gcal2-equivalence-1.2: eco2-sources gcal2-synth
 		"reset_cycles: $(EQ_RESET_CYCLES)" \
 		"hints: ['in/stages']" \
 		"threads: $(THREADS)" \
-		"budget_wall_s: $(EQ_BUDGET)" \
+		"budget_wall_s: $(EQ12_BUDGET)" \
 		"report_json: report.json" \
 		"log_file: eqcheck.log" > $(EQ12_DIR)/job.yaml
 	cd $(EQ12_DIR) && eqcheck --config job.yaml
