@@ -438,3 +438,90 @@ the ``ID`` term, reads of 0x034 in core reset and ``COUNT`` errors then (``irq_s
 outside the access phase (``regs``), unchanged cells, fill, scan connections and upper layers (sign-off
 frozen), connectivity through a branch's joining pin (sign-off routing and LVS), and the tie of every free
 spare input (``eco2-check-spares``).
+
+Release 2.0 review
+------------------
+
+The clock gating of release 2.0 was reviewed like the plan, from the requirements, the plan and the change
+alone, on the RTL of the change and its first full layout. ER3-1 to ER3-6 are its faults; ER3-7 to ER3-9 come
+from a reading of release 1.2 before the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 32 28
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covering test or run
+   * - ER3-1
+     - The power goal counts each SRAM at its Liberty view, which charges every clock edge. By the
+       requirements' count of 3 mW while accessed and 0.2 mW idle, the SRAMs take about 11.1 mW in both
+       releases, since their accesses are the same, so release 1.2 would already be near 83 mW; and the SRAM
+       gates alone (84.1 mW in ``gcal2a``) meet 90 mW, so the goal does not test the register gates (high)
+     - The goal stays as the release states it, on the sign-off's count, the one that 1.2's 147.3 mW was
+       taken on. ``runs/power.rst`` gives both counts, and the cells' power of 1.2, of the SRAM gates alone
+       and of the whole of 2.0, so that the register gates' own share is shown
+     - Sign-off power of ``release13``, ``gcal2a`` and ``release21`` (``runs/power.rst``)
+   * - ER3-2
+     - The equivalence of 2.0 against 1.2 left ``test_mode`` free: with it high every 2.0 gate is open, and a
+       register that 1.2 holds behind a multiplexer, such as ``u_regs.ratio_q``, loads, so the job could not
+       pass (high)
+     - The job holds ``test_mode`` low with ``scan_en``, as the func mode does
+     - ``gcal2-equivalence-1.2``; a reduced case of one held register failed with ``test_mode`` free
+   * - ER3-3
+     - 62 of the 141 gates stood behind the gate of the lanes, the update unit or the load pipeline, so their
+       registers had two gates and two trees above them; insertion at SS rose to 363.8 ps, with a latest late
+       arrival of 388.7 ps against the 380 ps limit (medium)
+     - Those gates take the free clock with their unit's enable ANDed into their own; 306.0 ps, latest late
+       arrival 329.2 ps, in ``gcal2g``
+     - Clock report of ``release21`` at SS, TT and FF
+   * - ER3-4
+     - Every gate's test enable is ``test_mode``, so every gate passes the clock in capture too, and a
+       stuck-at fault on a gate's enable, such as that of ``u_load.u_hit_gate``, cannot be seen by scan;
+       in 1.2 the same condition selected a hold multiplexer that scan could observe (low)
+     - None. The plan ties every gate's test enable to ``test_mode``, and the plan now states that the gates'
+       enables are not observed by scan. The project has no ATPG run that would give the coverage lost
+     - None
+   * - ER3-5
+     - The plan still said that gates stop only the lanes, the update unit and the load pipeline, and that
+       the active reset is ORed into every enable, while 2.0 ANDs the reset's complement into the enables of
+       groups that hold through a reset (low)
+     - The plan states 2.0's gates, their enables and reset rule, the SRAM gates and the tree
+     - None, a documentation fault
+   * - ER3-6
+     - The reason given for leaving the SRAM gates out of the equivalence said that an SRAM does nothing on an
+       edge with ``ce`` low, but the kit's model drives ``rd_out`` unknown then; 2.0 holds the last word
+       instead, and no check but the bench shows that every reader takes ``rdata`` only after its own read.
+       The locked bench cannot see a stale read as unknown on 2.0 (low)
+     - The reason is corrected in ``tools/sram_clocks.py`` and the plan. Assertions at each reader would be a
+       bench change, and the bench is locked, so they are not added; this stays a known weakness
+     - The bench's twelve runs in ``release21``; a run of both releases side by side in one testbench,
+       outside the project, with no difference at any port in 11 tests
+   * - ER3-7
+     - Two windows of the 1.2 change, (9, 1) and (13, 1), had never been drawn by the sign-off's DRC, so 212
+       new shapes were checked by the router alone (medium)
+     - Further draws of the sign-off's DRC on the 1.2 layout, seeds 7 to 37: seed 8 reached (13, 1) and seed
+       37 reached (9, 1). The platform's deck on both windows of 1.2 and 1.1 finds two new markers in each,
+       all M4.S.5, a rule that the start windows break too
+     - ``eco2drc8`` and ``eco2drc37``, ``flow/eco2/drc_own.py`` (``runs/eco2.rst``)
+   * - ER3-8
+     - CI had been timed only beside a sign-off, at 37 min 47 s (medium)
+     - The CI run of the landing of commit 68f2eea took 2071 s (34 min 31 s). Release 2.0 adds its function
+       checks and its flow to GDS
+     - The CI run of the landing that carries this table
+   * - ER3-9
+     - Only one group of 1.1's spares lay within reach of the register file's small gates, and the change of
+       1.2 needed reused decodes, seven buffers and four attempts (medium)
+     - 2.0's 34 groups stand at k-means centres of each unit's flops, with cells of two to six times 1.1's
+       drive; the median distance from a register-file flop to the nearest group falls from 21.9 to 4.8 um,
+       the largest from 33.7 to 11.5 um
+     - ``gcal2-check-spares`` in ``release21`` (``doc/spares.rst``)
+
+The review also worked these cases, which held: every gate's enable against 1.2's load condition, reset
+cycles, the first cycle after reset and kept priorities included (``gcal2-equivalence-1.2``), the reset of
+every gated group with a reset (``gcal2-reset-x``), the SRAM gates' enable, which is exactly ``ce``, the test
+enable of every gate and the chains of each domain (``gcal2-scan-shift``), no gate enable from the other clock
+domain and ``hold_enable_q`` as data only (sign-off crossings), every gated clock from ``gcal_clkgate``, the
+setup of every gate's enable on the routed layout (sign-off slack), and the rebuild of release 1.0 by the
+changed scripts, whose final DEF equals that of ``release13`` but for its header (``release21``).

@@ -12,8 +12,9 @@ This document gives everything you can observe at the ports and registers of
 ``gcal`` and of the two-copy top ``gcal_pair``, which is enough to verify the
 macro as a black box. The arithmetic of the solve is specified in
 the *Placid-GCAL design specification*, section "The solve", and the NumPy
-reference model implements it bit for bit. The register map is that of release
-1.2. Software can tell it from the maps of releases 1.0 and 1.1 by the ``ID``
+reference model implements it bit for bit. The register map is that of releases
+1.2 and 2.0, which behave the same at every port and register in every cycle.
+Software can tell it from the maps of releases 1.0 and 1.1 by the ``ID``
 register (see `Earlier releases`_).
 
 The only size parameter is ``LANES`` (planned 4, legal 2 to 5). It changes the
@@ -914,7 +915,9 @@ Earlier releases
 The ports, the streams, the resets and the four events of release 1.0
 (OVERRUN, MALFORMED, SOLVED and STALL) are the same in every release. Release
 1.1 adds the LIMIT event to the register file of release 1.0, and release 1.2
-adds ``IRQ_STATUS``. The table lists every register that differs.
+adds ``IRQ_STATUS``. Release 2.0 changes only the power of release 1.2: it has
+1.2's registers, ``ID`` included, and its cycle timing, so software cannot and
+need not tell the two apart. The table lists every register that differs.
 
 .. list-table:: Registers that differ between the releases
    :header-rows: 1

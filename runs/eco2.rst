@@ -198,9 +198,22 @@ passed. ``make eco2-drc-windows`` over the seven draws gives::
     drc_windows: 5326 new shapes of the changed nets in 42 windows; 40 of these windows drawn, holding 5114 of them
     drc_windows: changed windows never drawn (column, row): 9,1 13,1
 
-The windows (9, 1) and (13, 1), near groups 03 and 05 at the south edge, hold 212 new shapes, which the deck
-has not checked. The router's own check of the spliced layout and of the final one covers them, with no
-marker.
+The windows (9, 1) and (13, 1), near groups 03 and 05 at the south edge, hold 212 new shapes, which those
+draws did not check. Further draws on the same layout of ``release13``, seeds 7 to 37, were started one after
+another, and each was stopped once its clips showed that it reached neither window. Seed 8 (run ``eco2drc8``)
+reached (13, 1) and seed 37 (``eco2drc37``) reached (9, 1), and both passed the deck::
+
+    PASS  drc          3 of 3 items passed, 1422 s
+    drc_windows: 226 of 630 windows drawn over 3 runs
+    drc_windows: 5326 new shapes of the changed nets in 42 windows; 33 of these windows drawn, holding 4423 of them
+    drc_windows: changed windows never drawn (column, row): 10,1 11,0 11,3 12,3 14,0 14,3 18,1 20,0 23,0
+
+The three runs counted there are the sign-off's own draw and seeds 8 and 37; the nine windows they leave were
+reached by seeds 1 to 6, so every one of the 42 windows that the change's wiring crosses has been drawn by a
+draw that passed. As a second look, ``flow/eco2/drc_own.py`` runs the platform's deck on both windows of 1.2
+and of 1.1 and compares their markers: each window of 1.2 has two markers that 1.1's lacks, all of rule M4.S.5
+(parallel run length of two M4 wires on adjacent tracks), a rule that both start windows break too and that
+the sign-off leaves to the stock blocks' classes.
 
 Trials
 ------

@@ -1,0 +1,117 @@
+Release 2.0 layout runs
+=======================
+
+Release 2.0 is laid out from ``rtl2/`` with the stages of release 1.0 in ``build/gcal2``, on release 1.2's
+outline and pins (622 rows, ``flow/gcal2/settings.tcl``). Each run below went from synthesis or the clock tree
+to the routed and filled layout, 6 to 10 minutes at eight threads. Timing is the flow's own, at SS and FF, with
+the stream ports 20 ps tighter than the specification's; the clock figures are the own clock report's on the
+extracted layout, insertion with the latest late arrival in brackets.
+
+SRAM gates first
+----------------
+
+``gcal2a`` carried only the 20 SRAM clock gates and the Gray counters' gates. Placement met timing (+20.9 ps
+with ideal clocks), routing and finish too (+23.6 ps setup, +24.6 / +8.3 ps hold at SS / FF), and the
+sign-off's power check alone (``signoff run --only power``) gave 84.1 mW, 12.0 mW of it in the SRAMs. The
+routed tree failed the clock report::
+
+    clock: ss core_clk 14475 sinks, insertion 331.2 ps (latest late arrival 354.0 ps), skew 70.7 ps, ...: FAIL
+
+The late sinks were the lanes of polarization Y. Their gate sat by its enable logic in the middle of the band,
+so its branch started with a 295 um trunk on M5 and M6 that routed slower than the tree's estimate. In
+``gcal2b`` every gate over 64 registers is moved to the centre of its registers before the tree is built
+(``cts(gate_sinks)``), and the skew fell to 56.1 ps, with the port registers 30.7 ps from the mean, over the
+30 ps that the clock report allows.
+
+Register gates
+--------------
+
+``gcal2c`` took the whole RTL of 2.0: 76,608 synthesized cells against 86,284, since the hold multiplexers of
+the gated groups are gone. The tree again looked balanced (19.3 ps at the tree stage), but routed it had
+86.5 ps of skew and 385.9 ps of insertion at SS, the stream paths missed by 46 ps, and the hold repair put in
+20,888 buffers. Arrivals at each sink before and after routing, sorted by the gate that clocks them, showed
+the cause: the gated branches in the middle of the band came 25 to 41 ps later than estimated, the SRAMs and
+the word registers under the SRAM row up to 17 ps earlier. The platform's wire values do not foresee the
+extracted wires of the crowded middle.
+
+``gcal2d`` estimated every wire of the tree and the global route from the extraction rules
+(``cts(estimate_rules)``), and also tried the router's own evening of the routed tree in the routed ECO. The
+evening round was undone for ``core_clk`` (its hold slack fell to -11 ps) and kept for ``apb_clk``, whose
+hold at FF then fell from 5.8 to 3.5 ps, so ``gcal2e`` kept the estimate and dropped the evening. ``gcal2e``
+routed at +0.6 ps setup and +18.1 / +4.5 ps hold at SS / FF, with 13,328 hold buffers, and its tree met every
+limit: 338.4 / 33.0 ps at SS, 255.9 / 32.4 ps at TT, 209.3 / 34.6 ps at FF. A whole sign-off of that layout
+(``gcal2.trial``) passed 28 checks, power 70.3 mW included, and failed two:
+
+- ``rtl``: the job queue, the convergence sums and the dividers' shifts, arrays whose elements now sit behind
+  gates of their own, were read as memories with a write port on each gated clock, which the sign-off's RTL
+  reading cannot map to flip-flops. They are packed arrays now.
+- ``record``: no row of gcal2 in ``signoff.csv`` yet, which the release run writes.
+
+One gate level
+--------------
+
+With the arrays packed, ``gcal2f`` routed with 363.8 ps of insertion at SS and a latest late arrival of
+388.7 ps, over the 380 ps limit. 62 of the 141 gates then stood behind the gate of the lanes, the update unit
+or the load pipeline, so their branches had two gates and two trees above their registers. ``gcal2g`` hangs
+them on the free clock with the unit's enable ANDed into their own, and the insertion fell by 58 ps::
+
+    clock: ss core_clk 14475 sinks, insertion 306.0 ps (latest late arrival 329.2 ps), skew 49.5 ps, ...: pass
+    clock: tt core_clk 14475 sinks, insertion 232.4 ps (latest late arrival 248.4 ps), skew 46.1 ps, ...: pass
+    clock: ff core_clk 14475 sinks, insertion 190.8 ps (latest late arrival 203.8 ps), skew 43.5 ps, ...: pass
+
+Its routed ECO found the stream output ``vis_out_data[82]`` 17 ps short after the scan shift repair: a hold
+buffer for the scan input fed by ``u_load.fwd_data[82]`` stood on that register's output, ahead of the port.
+The routed ECO now repairs setup once more after the shift repair (``eco(setup_after_shift)``), and the
+layout finished at +7.9 ps setup and +16.3 / +4.0 ps hold at SS / FF. The sign-off's ``equiv``, ``rtl``,
+``frozen``, ``electrical`` and ``slack`` checks on it (``gcal2g.quick``) passed, and a build of the same
+commit in ``build/gcal2`` gave the same final DEF. Its hold at FF, though, was 3.4 ps in sign-off, under
+release 1.2's 3.7 ps::
+
+    hold/func/FF  0.003427 ns (at least 0), u_seq.wb_g[11]$_DFF_P_/QN to u_load.l1_data[4]$_DFF_P_/SI
+
+a scan input between two gated branches, which the routed ECO had left at its 3 ps margin. ``gcal2h`` repairs
+hold to 8 ps in the routed ECO (``eco(hold_margin)``), and finished at +5.5 ps setup and +23.2 / +8.0 ps hold
+at SS / FF with 96,158 cells, its tree unchanged (305.9 / 49.4 ps at SS). This is the layout of release 2.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cells
+     - hold buffers
+     - setup SS (ps)
+     - hold SS / FF (ps)
+     - insertion / skew SS (ps)
+   * - ``gcal2a``
+     - 101,297
+     - 7,938
+     - +23.6
+     - +24.6 / +8.3
+     - 331.2 / 70.7
+   * - ``gcal2c``
+     - 103,559
+     - 20,888
+     - -46.1
+     - +12.2 / +3.2
+     - 385.9 / 86.5
+   * - ``gcal2e``
+     - 95,560
+     - 13,328
+     - +0.6
+     - +18.1 / +4.5
+     - 338.4 / 33.0
+   * - ``gcal2g``
+     - 94,761
+     - 13,489
+     - +7.9
+     - +16.3 / +4.0
+     - 306.0 / 49.5
+   * - ``gcal2h``
+     - 96,158
+     - 14,886
+     - +5.5
+     - +23.2 / +8.0
+     - 305.9 / 49.4
+
+The utilization at the floorplan is 64.10% of 1.2's core, 1.9 points under the 66% that sized the outline,
+and the floorplan check prints it as OPEN with its row in ``signoff/pending``.
