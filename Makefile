@@ -136,7 +136,7 @@ SIGNOFF_RUN = signoff run -j $(THREADS)
 .PHONY: check check-model check-function
 check-model:
 	python3 model/make_cases.py --check
-	python3 -m pytest model -q
+	python3 -m pytest model flow/eco2 -q
 
 check-function: eco1-sources eco2-sources
 	$(SIGNOFF_RUN) signoff/gcal.toml --only lock,design,bench,coverage,mutants --out build/signoff/gcal.function

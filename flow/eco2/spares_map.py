@@ -148,7 +148,8 @@ class Simulator:
                 stack.pop()
                 continue
             inputs = self.start.cells[driver[0]][1]
-            names = set(re.findall(r"[A-Za-z_]\w*", expression))
+            # sorted, so that the free nets draw their patterns in one order in every run
+            names = sorted(set(re.findall(r"[A-Za-z_]\w*", expression)))
             missing = [inputs[name] for name in names if inputs.get(name) is not None and inputs[name] not in self.values]
             if missing:
                 stack.extend(missing)
@@ -175,6 +176,73 @@ def literal_of(item):
     if item.kind == "not" and item.items[0].kind == "leaf" and item.items[0].key[0] in ("port", "q", "net"):
         return item.items[0].key, False
     return None
+
+
+# A net that the random patterns show equal to an and of held signals may still differ from it in values
+# that they did not draw: a wide decode whose other inputs were true in every pattern reads as the and itself.
+# proven() takes a net only if its cone, and those of the reused nets among the and's signals, reach no net
+# but held ones (no register, macro, free port or tie cell), and then checks the net against the and over
+# every value of the held signals that the cones and the and read, at most 2**16 of them.
+PROOF_VARIABLES = 16
+PROOF_CONE = 5000
+
+
+def proven(start, functions, net, polarity, covered, signals, held):
+    by_net = {held_net: key for key, (held_net, _, _) in held.items()}
+    keys = [signals[index][1][0] for index in covered]
+    nets = [net] + [key[1] for key in keys if key[0] == "net"]
+    # the cones down to the held nets
+    read = {held[key][0] for key in keys if key[0] != "net"}
+    seen = set()
+    stack = list(nets)
+    while stack:
+        current = stack.pop()
+        if current in by_net:
+            read.add(current)
+            continue
+        if current in seen:
+            continue
+        seen.add(current)
+        if len(seen) > PROOF_CONE:
+            return False
+        driver = start.driver.get(current)
+        if driver is None or driver[1].startswith(("SDF", "DFF", "ICG", "fakeram")):
+            return False
+        expression = functions.get(driver[1], {}).get(driver[2])
+        if expression is None:
+            return False
+        inputs = start.cells[driver[0]][1]
+        names = sorted(set(re.findall(r"[A-Za-z_]\w*", expression)))
+        # a tie cell's constant is not read as one here: such a cone is refused
+        if not names:
+            return False
+        for name in names:
+            if inputs.get(name) is None:
+                return False
+            stack.append(inputs[name])
+    if len(read) > PROOF_VARIABLES:
+        return False
+    # every value of the signals read, one pattern each
+    count = 1 << len(read)
+    simulator = Simulator(start, functions, count, 0)
+    truth = {}
+    for index, held_net in enumerate(sorted(read)):
+        key = by_net[held_net]
+        true = 0
+        for pattern in range(count):
+            if pattern >> index & 1:
+                true |= 1 << pattern
+        truth[key] = true
+        simulator.force(held_net, true if (key[0] == "port") == held[key][2] else ~true)
+    conjunction = simulator.mask
+    for key, literal_polarity in (signals[index][1] for index in covered):
+        if key[0] == "net":
+            value = simulator.value(key[1])
+            conjunction &= value if literal_polarity else ~value & simulator.mask
+        else:
+            conjunction &= truth[key] if held[key][2] == literal_polarity else ~truth[key] & simulator.mask
+    value = simulator.value(net)
+    return (value if polarity else ~value & simulator.mask) == conjunction
 
 
 def reuse(endpoints, start, functions, report, reuse_loads):
@@ -234,7 +302,7 @@ def reuse(endpoints, start, functions, report, reuse_loads):
                     net, true, _ = held[key]
                     values.append(true if held[key][2] == polarity else ~true & simulator.mask)
                     sources.append(net)
-            best = None
+            candidates = []
             frontier = list(dict.fromkeys(sources))
             visited = set(frontier)
             for depth in range(6):
@@ -264,9 +332,13 @@ def reuse(endpoints, start, functions, report, reuse_loads):
                         if conjunction != ones:
                             continue
                         rank = (len(covered), start.top[net] <= TOP_LAYER, -len(start.loads.get(net, [])))
-                        if best is None or rank > best[0]:
-                            best = (rank, net, polarity, covered)
+                        candidates.append((rank, net, polarity, covered))
                 frontier = following
+            # The random patterns only propose: a net is taken only once every value of the held signals
+            # shows it equal to the and (proven()), best rank first, the first found among equals.
+            candidates.sort(key=lambda candidate: candidate[0], reverse=True)
+            best = next((candidate for candidate in candidates
+                         if proven(start, functions, candidate[1], candidate[2], candidate[3], signals, held)), None)
             if best is None:
                 break
             rank, net, polarity, covered = best
