@@ -81,13 +81,54 @@ proc serpentine {insts} {
     set down [lsort -integer -decreasing -index 1 [lrange $spots $half end]]
     return [lmap spot [concat $up $down] { lindex $spot 2 }]
 }
+# Return the clock gate or port that clocks a flop, through clock buffers.
+proc clock_gate {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver ""
+        foreach other [$net getITerms] { if {[$other isOutputSignal]} { set driver [$other getInst] } }
+        if {$driver eq ""} break
+        if {[string match ICG* [[$driver getMaster] getName]]} { return [$driver getName] }
+        set through [$driver findITerm A]
+        if {$through eq "NULL"} break
+        set net [$through getNet]
+    }
+    return ""
+}
+
+# Chain a column gate by gate, each gate's flops in a serpentine of their own, the gates from south to north.
+# A scan input fed from a flop behind another gate sits on another branch of the tree and needs hold buffers
+# in shift, so a chain that keeps each gate's flops together needs them only where it changes gate.
+proc gate_groups {insts} {
+    set groups {}
+    foreach inst $insts { dict lappend groups [clock_gate $inst] $inst }
+    set order {}
+    dict for {gate members} $groups {
+        set total 0
+        foreach inst $members { incr total [lindex [$inst getLocation] 1] }
+        lappend order [list [expr {$total / [llength $members]}] $gate]
+    }
+    set chain {}
+    foreach entry [lsort -integer -index 0 $order] {
+        lappend chain {*}[serpentine [dict get $groups [lindex $entry 1]]]
+    }
+    puts "stitch: a column of [llength $insts] flops behind [dict size $groups] clock gates or ports"
+    return $chain
+}
+
 set core_spots [lsort -integer -index 0 [lmap inst [dict get $flops core_clk] { location $inst }]]
 set count [llength $core_spots]
 set chains {}
 for {set chain 0} {$chain < $scan(core_chains)} {incr chain} {
     set first [expr {$chain * $count / $scan(core_chains)}]
     set last [expr {($chain + 1) * $count / $scan(core_chains) - 1}]
-    lappend chains [serpentine [lmap spot [lrange $core_spots $first $last] { lindex $spot 2 }]]
+    set column [lmap spot [lrange $core_spots $first $last] { lindex $spot 2 }]
+    if {[info exists scan(order)] && $scan(order) eq "gate"} {
+        lappend chains [gate_groups $column]
+    } else {
+        lappend chains [serpentine $column]
+    }
 }
 lappend chains [serpentine [dict get $flops apb_clk]]
 

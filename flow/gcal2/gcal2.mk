@@ -56,6 +56,11 @@ $(GCAL2)/spares.csv: gcal2-finish flow/eco2/spares.py
 gcal2-spares: $(GCAL2)/spares.csv
 	cp $(GCAL2)/spares.rst doc/spares.rst
 
+# distance from the register file's flops to the nearest spare group
+.PHONY: gcal2-spare-reach
+gcal2-spare-reach: gcal2-finish
+	python3 flow/gcal2/spare_reach.py --def $(GCAL2)/final.def --label "release 2.0"
+
 gcal2-check-spares: gcal2-finish flow/eco2/spares.py
 	python3 flow/eco2/spares.py --def $(GCAL2)/final.def --release "release 2.0" --csv $(GCAL2)/spares.csv \
 		--rst $(GCAL2)/spares.rst --check doc/spares.rst

@@ -4,6 +4,11 @@
 # Release 2.0 replaces release 1.2 in the chip, so it keeps that outline and with it every pin.
 set floorplan(rows) 622
 
+# scan
+# Each chain takes its column's flops gate by gate, so that a scan input needs hold buffers only where its chain
+# moves to another gate's branch of the tree.
+set scan(order) gate
+
 # spare cells
 # Release 1.2 found the kit's smallest cells too weak and too far from the register file for a change there,
 # so each group holds cells of twice to six times the drive, and the groups stand at the control logic of
