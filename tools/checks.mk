@@ -53,42 +53,20 @@ scan-shift: $(if $(SCAN_NETLIST),$(SCAN_NETLIST),$(SCAN_DB))
 		&& ! grep -q '^ERROR' $(SCAN_DIR)/sim.log; then echo PASS; else echo FAIL; exit 1; fi
 
 # release 2.0 against release 1.2
-# The golden is release 1.2's patched RTL; the candidate is release 2.0's synthesized netlist, which the flow's
-# own check proves equal to the 2.0 RTL. Each library clock gate is read as the enable of the registers behind
-# it (clock_gates: as_enables). The SRAM clock pins are moved ahead of their gates in a copy of the netlist
-# (tools/sram_clocks.py), because SRAMs are compared at their pins: the check leaves the 20 SRAM clock gates
-# out and decides the rest. test_mode is held low with scan_en, as in the func mode, because it opens every
-# gate of 2.0 and only four of 1.2. Setup as in CHECK_EQUIVALENCE, in a folder of its own.
-EQ12_DIR = $(realpath $(GCAL2))/equivalence_1_2
+# Both releases are compared as RTL, unit by unit, because the flat design stays undecided within the
+# checker's budget, against 2.0's netlist and against its RTL alike. Each unit of the top is compared under a
+# wrapper with the ports of 1.2 (tools/eq12_wrap.py). The lanes and the update unit take their clock from a
+# gate on free_clk and gate_enable in both releases, as at the top. The top is compared with the 1.2 units
+# given the ports that 2.0 adds, once with these unread and once with the gated units clocked through them.
+# Each clock gate is read as the enable of the registers behind it. The checker takes neither word-level
+# cells nor x in a candidate, so each 2.0 reference is lowered to one-bit cells with its x bits taken as 0.
+# The SRAM clock gates stay out (tools/sram_clocks.py), and gcal2-equivalence-final ties the netlist to the
+# 2.0 RTL. The target fails unless every job exits 0.
+EQ12_DIR = $(abspath $(GCAL2))/equivalence_1_2
 EQ12_BUDGET ?= 1200
-EQ12_RTL = $(shell sed -e 's,//.*,,' -e 's,\#.*,,' build/gcal_eco2/src/rtl/files.f | grep -v '^+')
+EQ12_JOBS ?= top topgate regs load visbuf bcast seq lane update result
 
 .PHONY: gcal2-equivalence-1.2
-gcal2-equivalence-1.2: eco2-sources gcal2-synth
-	rm -rf $(EQ12_DIR) && mkdir -p $(EQ12_DIR)/in
-	gatesyn ref --top gcal --threads $(THREADS) --remove-port scan_out --findings $(EQ12_DIR)/in/findings.txt \
-		$(foreach lib,$(EQ_LIBS),--lib $(lib)) -o $(EQ12_DIR)/in/ref.v $(EQ12_RTL)
-	python3 tools/remove_ports.py scan_out < $(GCAL2)/synth/gcal.v | python3 tools/sram_clocks.py > $(EQ12_DIR)/in/net.v
-	cp -r $(GCAL2)/synth/stages $(EQ12_DIR)/in/stages
-	printf '%s\n' \
-		"input_paths:" \
-		"  - ['in/ref.v', 'in/ref.v.boxes']" \
-		"  - ['in/net.v', 'in/ref.v.boxes']" \
-		"verilog_design1_top: 'gcal'" \
-		"verilog_design2_top: 'gcal'" \
-		"liberty_files: [$(subst $(eval) ,$(comma) ,$(EQ_LIBS:%='%'))]" \
-		"mode: replace" \
-		"golden_x: dont_care" \
-		"coarse_cells: true" \
-		"clock: [core_clk, apb_clk]" \
-		"control_rule: off" \
-		"clock_gates: as_enables" \
-		"constants: {scan_en: 0, test_mode: 0}" \
-		"reset: {core_rst_n: 0, apb_rst_n: 0}" \
-		"reset_cycles: $(EQ_RESET_CYCLES)" \
-		"hints: ['in/stages']" \
-		"threads: $(THREADS)" \
-		"budget_wall_s: $(EQ12_BUDGET)" \
-		"report_json: report.json" \
-		"log_file: eqcheck.log" > $(EQ12_DIR)/job.yaml
-	cd $(EQ12_DIR) && eqcheck --config job.yaml
+gcal2-equivalence-1.2: eco2-sources
+	THREADS=$(THREADS) BUDGET=$(EQ12_BUDGET) UNIT_BUDGET=$(EQ12_BUDGET) JOBS="$(EQ12_JOBS)" \
+		REPO=$(CURDIR) REL12=$(realpath build/gcal_eco2/src) bash tools/equivalence_1_2.sh $(EQ12_DIR)
