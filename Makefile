@@ -149,7 +149,8 @@ check: check-model check-function place check-floorplan equivalence early finish
 	clock-report gds views reset-x scan-shift eco1-early eco1-route eco1-check-floorplan eco1 eco1-check-route \
 	eco1-equivalence eco1-reset-x eco1-scan-shift eco1-check-spares eco2-layout eco2 eco2-check-route eco2-equivalence \
 	eco2-reset-x eco2-scan-shift eco2-check-spares gcal2-place gcal2-check-floorplan gcal2-equivalence gcal2-early \
-	gcal2-finish gcal2-check-route gcal2-equivalence-final gcal2-clock-report pair-early pair-layout pair-check-seam
+	gcal2-finish gcal2-check-route gcal2-equivalence-final gcal2-equivalence-1.2 gcal2-clock-report pair-early pair-layout \
+	pair-check-seam
 	@echo "check: every step passed"
 
 # full sign-off of every configuration and the project's own checks
