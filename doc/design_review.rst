@@ -444,7 +444,7 @@ Release 2.0 review
 
 The clock gating of release 2.0 was reviewed like the plan, from the requirements, the plan and the change
 alone, on the RTL of the change and its first full layout. ER3-1 to ER3-6 are its faults; ER3-7 to ER3-9 come
-from a reading of release 1.2 before the change.
+from a reading of release 1.2 before the change, and ER3-10 from a CI run during it.
 
 .. list-table::
    :header-rows: 1
@@ -462,7 +462,7 @@ from a reading of release 1.2 before the change.
      - The goal stays as the release states it, on the sign-off's count, the one that 1.2's 147.3 mW was
        taken on. ``runs/power.rst`` gives both counts, and the cells' power of 1.2, of the SRAM gates alone
        and of the whole of 2.0, so that the register gates' own share is shown
-     - Sign-off power of ``release13``, ``gcal2a`` and ``release21`` (``runs/power.rst``)
+     - Sign-off power of ``release13``, ``gcal2a`` and ``release22`` (``runs/power.rst``)
    * - ER3-2
      - The equivalence of 2.0 against 1.2 left ``test_mode`` free: with it high every 2.0 gate is open, and a
        register that 1.2 holds behind a multiplexer, such as ``u_regs.ratio_q``, loads, so the job could not
@@ -475,7 +475,7 @@ from a reading of release 1.2 before the change.
        arrival of 388.7 ps against the 380 ps limit (medium)
      - Those gates take the free clock with their unit's enable ANDed into their own; 306.0 ps, latest late
        arrival 329.2 ps, in ``gcal2g``
-     - Clock report of ``release21`` at SS, TT and FF
+     - Clock report of ``release22`` at SS, TT and FF
    * - ER3-4
      - Every gate's test enable is ``test_mode``, so every gate passes the clock in capture too, and a
        stuck-at fault on a gate's enable, such as that of ``u_load.u_hit_gate``, cannot be seen by scan;
@@ -496,7 +496,7 @@ from a reading of release 1.2 before the change.
        The locked bench cannot see a stale read as unknown on 2.0 (low)
      - The reason is corrected in ``tools/sram_clocks.py`` and the plan. Assertions at each reader would be a
        bench change, and the bench is locked, so they are not added; this stays a known weakness
-     - The bench's twelve runs in ``release21``; a run of both releases side by side in one testbench,
+     - The bench's twelve runs in ``release22``; a run of both releases side by side in one testbench,
        outside the project, with no difference at any port in 11 tests
    * - ER3-7
      - Two windows of the 1.2 change, (9, 1) and (13, 1), had never been drawn by the sign-off's DRC, so 212
@@ -507,16 +507,26 @@ from a reading of release 1.2 before the change.
      - ``eco2drc8`` and ``eco2drc37``, ``flow/eco2/drc_own.py`` (``runs/eco2.rst``)
    * - ER3-8
      - CI had been timed only beside a sign-off, at 37 min 47 s (medium)
-     - The CI run of the landing of commit 68f2eea took 2071 s (34 min 31 s). Release 2.0 adds its function
-       checks and its flow to GDS
-     - The CI run of the landing that carries this table
+     - Not closed. A timed CI run of commit ae6cc2a stopped on a full disk after 36 minutes, in the finish
+       of 1.1; the function checks took 23 minutes in another run. The whole check is estimated at 55 to 60
+       minutes with 2.0's stages, which is not a measurement
+     - CI script on a fresh clone with an empty ``HOME`` (``README.rst``, "How to build and test"), and the
+       CI run of the landing that carries this table
    * - ER3-9
      - Only one group of 1.1's spares lay within reach of the register file's small gates, and the change of
        1.2 needed reused decodes, seven buffers and four attempts (medium)
      - 2.0's 34 groups stand at k-means centres of each unit's flops, with cells of two to six times 1.1's
-       drive; the median distance from a register-file flop to the nearest group falls from 21.9 to 4.8 um,
-       the largest from 33.7 to 11.5 um
-     - ``gcal2-check-spares`` in ``release21`` (``doc/spares.rst``)
+       drive; the median distance from a register-file flop to the nearest group falls from 21.9 to 4.6 um,
+       the largest from 33.7 to 11.1 um
+     - ``gcal2-check-spares`` in ``release22`` (``doc/spares.rst``), ``make gcal2-spare-reach``
+   * - ER3-10
+     - The CI run of commit fbc74d4 rebuilt release 1.2 with another netlist than its sign-off: the spare
+       mapping took a wide decode for the APB setup term, because its random patterns came out in another
+       order in that process, and the routed netlist's equivalence ran out of its hour (high)
+     - The mapping reads cell inputs in sorted order and takes a start net only once it equals the term
+       over every value of the term's signals; its four attempts give 1.2's released map again
+     - ``flow/eco2/test_spares_map.py`` in ``make check``; ``eco2-equivalence`` in ``release22``
+       (``runs/eco2.rst``)
 
 The review also worked these cases, which held: every gate's enable against 1.2's load condition, reset
 cycles, the first cycle after reset and kept priorities included (``gcal2-equivalence-1.2``), the reset of
@@ -524,4 +534,4 @@ every gated group with a reset (``gcal2-reset-x``), the SRAM gates' enable, whic
 enable of every gate and the chains of each domain (``gcal2-scan-shift``), no gate enable from the other clock
 domain and ``hold_enable_q`` as data only (sign-off crossings), every gated clock from ``gcal_clkgate``, the
 setup of every gate's enable on the routed layout (sign-off slack), and the rebuild of release 1.0 by the
-changed scripts, whose final DEF equals that of ``release13`` but for its header (``release21``).
+changed scripts, whose final DEF equals that of ``release13`` but for its header (``release22``).

@@ -3,10 +3,18 @@ Integrating gcal
 
 ``gcal`` is delivered as a hardened ASAP7 block of 340.20 x 170.10 um that you place sixteen times in a row,
 each copy abutting the next with its east edge on the next copy's west edge. This note gives what you need to
-place, power, clock, time, test and reset the copies of release 1.2. The ports and their behaviour are
+place, power, clock, time, test and reset the copies of release 2.0. The ports and their behaviour are
 specified in the *Placid-GCAL interface*. Unless a figure names another run, it comes from the run
-``release13``, in which ``make signoff`` rebuilt releases 1.0, 1.1 and 1.2 and the pair from a clean checkout
-of commit 4fe174f, and the sign-off of each release ended in SIGNOFF PASS.
+``release22``, in which ``make signoff`` rebuilt releases 1.0, 1.1, 1.2 and 2.0 and the pair from a clean
+checkout of commit e4f8be5 (``runs/release.rst``).
+
+Release 2.0 is a drop-in replacement for release 1.2. It has 1.2's function, register map and ``ID``
+(0x47434C03), so your software sees no difference, and it keeps 1.2's outline, ports, pin shapes and pin
+order, the streams at their matched offsets and the M6 straps where your grid expects them; the sign-off's
+frozen check holds the ports, pins, pin order and outline against 1.2's routed layout. Inside, it is a new
+RTL revision laid out anew: each SRAM's clock runs only in its access cycles, and every register group that
+holds most of the time is behind a clock gate of its own, which takes a copy from 147.3 mW to 68.8 mW at
+TT on the sign-off workload.
 
 Release 1.1 is release 1.0 with the LIMIT event added by an ECO on the routed 1.0 layout: no cell of 1.0
 moved, the ports, pins and outline are the same, and the block gained 533 spare cells for later metal-only
@@ -17,10 +25,12 @@ releases apart by ``ID`` (0x47434C01 for 1.0, 0x47434C02 for 1.1, 0x47434C03 for
 Hand-off views
 --------------
 
-``make handoff`` builds every view of release 1.2 from the committed scripts and collects them in
-``build/gcal_eco2/handoff``, with a ``MANIFEST`` that gives each file's size and SHA-256 sum and the commit it was
-built from. ``make handoff-1.1`` does the same for release 1.1 in ``build/gcal_eco1/handoff`` and ``make
-handoff-1.0`` for release 1.0 in ``build/gcal/handoff``. Nothing in these folders is committed.
+``make handoff`` builds every view of release 2.0 from the committed scripts and collects them in
+``build/gcal2/handoff``, with a ``MANIFEST`` that gives each file's size and SHA-256 sum and the commit it was
+built from. ``make handoff-1.2``, ``make handoff-1.1`` and ``make handoff-1.0`` do the same for the earlier
+releases in ``build/gcal_eco2/handoff``, ``build/gcal_eco1/handoff`` and ``build/gcal/handoff``: releases 1.0,
+1.1 and 1.2 still build from ``rtl/`` and the patches in ``eco/`` with their own scripts, and their rebuilt
+databases equal those of their releases. Nothing in these folders is committed.
 
 .. list-table::
    :header-rows: 1
@@ -37,8 +47,8 @@ handoff-1.0`` for release 1.0 in ``build/gcal/handoff``. Nothing in these folder
    * - timing at SS, TT and FF
      - ``gcal_ss.lib``, ``gcal_tt.lib``, ``gcal_ff.lib``
      - each written in a session with one corner loaded, from the functional constraints without a driving
-       cell, and compared with the macro's own extracted timing (``make eco2-check-liberty``; ``make
-       eco1-check-liberty`` and ``make check-liberty`` for 1.1 and 1.0)
+       cell, and compared with the macro's own extracted timing (``make gcal2-check-liberty``; ``make
+       eco2-check-liberty``, ``make eco1-check-liberty`` and ``make check-liberty`` for 1.2, 1.1 and 1.0)
    * - netlist
      - ``gcal.v``
      - the routed netlist, scan chains stitched
@@ -50,8 +60,8 @@ handoff-1.0`` for release 1.0 in ``build/gcal/handoff``. Nothing in these folder
      - both modes as read on the routed tree, so the port budgets name their reference register's clock pin
    * - spare cells
      - ``spares.csv``
-     - releases 1.1 and 1.2: name, cell, place, orientation and group of each spare cell, and in 1.2 its
-       state and the net it drives (see below)
+     - releases 1.1, 1.2 and 2.0: name, cell, place, orientation and group of each spare cell, and from 1.2
+       on its state and the net it drives (see below)
 
 Placement and abutment
 ----------------------
@@ -73,7 +83,7 @@ pair's finish stage does, so that extraction annotates it.
    :width: 480
    :alt: a 24 x 12 um window on the seam, with two M6 strap pairs and the stream pins crossing it
 
-The pictures show the routed pair of ``release13`` (release 1.2 copies) without the grid above M6, and a
+The pictures show the routed pair of ``release22`` (release 2.0 copies) without the grid above M6, and a
 window 24 um wide and 12 um high on its seam, where two M6 strap pairs and the stream pins on every second
 track cross from one copy to the next (``make pair-image``).
 
@@ -90,18 +100,23 @@ first), 32 of each, 0.288 um wide and 0.096 um apart. Cross them with M7 and dro
 pair. Space the V6 cuts at 78 nm and the V8 cuts at 114 nm, since the default arrays break the kit's cut
 spacing.
 
-The specification's static drop of 2% is shared: 0.6% inside the block and 1.4% for your grid. Inside the
-block the drop is 0.38% on VDD and 0.46% on VSS with 147.3 mW a copy at TT and the workload's activity. Of
-that power, 71.6 mW is in the standard cells and 75.7 mW in the 20 SRAMs, each counted once at its Liberty
-view's 3.77 mW (clock-pin energy on every cycle and leakage). That lies above the specification's 3 mW for an
-SRAM while accessed and 0.2 mW idle, so the power and the drops here are upper bounds; with every SRAM at
-3 mW on every cycle a copy would draw 131.6 mW. Release 1.0's notes gave 207.3 mW a copy, which counted every
-SRAM twice and was 60.0 mW high.
+A copy of release 2.0 takes 68.8 mW at TT with the sign-off workload's activity, sixteen copies
+1,101 mW; release 1.2 took 147.3 mW a copy, 2,357 mW for sixteen. Of a copy's power, 56.8 mW is in the
+standard cells and 12.0 mW in the 20 SRAMs. Each SRAM is clocked through a gate of its own whose enable is
+its ``ce``, so it sees a clock edge only in the cycles in which it is read or written, 10.1 to 26.6% of the
+workload's cycles, and its Liberty view charges clock energy only on those edges. By the specification's
+count of 3 mW while accessed and 0.2 mW idle the 20 SRAMs take 11.1 mW. The workload solves seven channels
+back to back, so it is an upper bound of a copy's sustained activity: a copy of a chip of sixteen has 164,794
+cycles for each channel, against about 13,900 in the workload. ``runs/power.rst`` gives the power by kind, by
+unit and by SRAM.
 
-The pair's grid is an example that meets your share: M7 straps 0.544 um wide every 3.24 um, M8 0.96 um wide
-over each pair of the block's straps, and M9 0.96 um wide every 3.24 um, every M9 strap a supply pin. With
-both copies at 147.3 mW it drops 0.33% on VDD and 0.35% on VSS. Your bumps and their spacing add to that
-figure, which is not included here. All these figures are estimates, because the SRAM views are typical only.
+The specification's static drop of 2% is shared: 0.6% inside the block and 1.4% for your grid. Inside the
+block the drop is 0.32% on VDD and 0.33% on VSS at 68.8 mW (release 1.2: 0.38% and 0.46% at
+147.3 mW). The pair's grid is an example that meets your share: M7 straps 0.544 um wide every 3.24 um, M8
+0.96 um wide over each pair of the block's straps, and M9 0.96 um wide every 3.24 um, every M9 strap a supply
+pin. With both copies at 68.8 mW it drops 0.20% on VDD and 0.21% on VSS. Your bumps and their
+spacing add to that figure, which is not included here. All these figures are estimates, because the SRAM
+views are typical only.
 
 Clocks
 ------
@@ -110,7 +125,7 @@ Clocks
 the block's own clock insertion in every arc and in their clock tree path groups, so balance your tree to the
 block's clock pins with that latency in mind.
 
-.. list-table:: core_clk inside the block of release 1.2, extracted (``make eco2-clock-report``)
+.. list-table:: core_clk inside the block of release 2.0, extracted (``make gcal2-clock-report``)
    :header-rows: 1
 
    * - corner
@@ -118,22 +133,24 @@ block's clock pins with that latency in mind.
      - mean arrival at the registers
      - skew
    * - SS
-     - 289.6 ps
+     - 298.6 ps
      - 264.1 ps
-     - 44.2 ps
+     - 50.3 ps
    * - TT
-     - 212.5 ps
-     - 193.6 ps
-     - 33.6 ps
+     - 222.9 ps
+     - 193.8 ps
+     - 40.7 ps
    * - FF
-     - 171.3 ps
-     - 153.9 ps
-     - 30.0 ps
+     - 185.5 ps
+     - 154.2 ps
+     - 42.8 ps
 
-The specification allows 380 ps of insertion and 60 ps of skew. The ECO added 8 sinks to ``core_clk`` (14,475
-in all), which moved insertion by at most 2.3 ps and skew by 2.1 ps from release 1.0. Release 1.2 changed no
-clock wire. The 275 registers on the
-stream ports stand within 18.0 ps of the mean arrival at SS, so the copies' port timing follows the mean.
+The specification allows 380 ps of insertion and 60 ps of skew, over all 14,475 sinks of ``core_clk``, the
+SRAM clock pins included. Release 2.0's tree is 9 to 14 ps later than 1.2's (289.6, 212.5 and 171.3 ps) and
+has 6 to 13 ps more skew, because 144 clock gates stand in it; each SRAM's gate stands beside its clock pin,
+and every gate is one level deep. The 275 registers on the stream ports stand within 9.4 ps of the mean
+arrival at SS, so the copies' port timing follows the mean. Balance your tree to the new latency: the
+timing views carry it.
 
 Port timing
 -----------
@@ -143,48 +160,47 @@ block's registers, and the APB ports 5 ns. The layout keeps 20 ps of each stream
 buffers. With the copies abutted and their clock pins driven by one balanced tree, flat timing of both copies
 gives:
 
-.. list-table:: Flat timing of ``gcal_pair`` (``make pair-flat-timing``)
+.. list-table:: Flat timing of ``gcal_pair`` at SS (``make pair-flat-timing``)
    :header-rows: 1
 
-   * - corner
-     - setup, whole pair
-     - hold, whole pair
-     - setup across the seam
-     - hold across the seam
-   * - SS
-     - +5.0 ps
-     - +13.4 ps
-     - +227.9 ps
-     - +179.8 ps
-   * - TT
-     - +85.3 ps
-     - +9.9 ps
-     - +360.9 ps
-     - +134.2 ps
-   * - FF
-     - +128.1 ps
-     - +3.6 ps
-     - +433.7 ps
-     - +104.2 ps
+   * - check
+     - slack
+   * - setup, whole pair
+     - -18.2 ps, on ``scan_out[22]`` and ``scan_out[5]``
+   * - hold, whole pair
+     - +25.4 ps
+   * - setup across the seam
+     - +231.0 ps
+   * - hold across the seam
+     - +171.4 ps
+
+The pair's func-mode constraints bound each scan output by one core period from the clock edge, the copies'
+clock insertion counted, and the last flops of chain 5 of each copy reach their pins 18.2 ps late, because
+release 2.0 orders its chains by clock gate and those chains now end farther from the south edge. In shift
+mode the scan outputs have 5 ns. If your top constrains the scan outputs in func mode, relax that bound or
+take it as a multicycle; the miss is listed in ``signoff/pending``. TT and FF were not run after this miss
+in ``release22``; with the release-2.0 copies of run ``release21``, whose chains ran by place, flat timing
+passed at all three corners with +8.0 ps of hold at FF.
 
 A top whose registers all lie inside the copies has no register of its own to count port budgets from. The
 sign-off command then counts them from the clock's source edge, and the copies' arcs, which carry their own
-insertion, miss by about 340 ps of setup and 303 ps of hold at SS. Time such a top flat instead, with both
-copies' netlists and each copy's parasitics read by instance path, as ``make pair-flat-timing`` does. That
-counts from the registers' own arrival. Hold at FF has only 3.6 ps to spare, on a scan path inside a copy's
-``apb_clk`` domain, so keep the copies' clock pins, ``apb_clk`` too, within a few picoseconds of each other.
+insertion, miss by about 370 ps of setup and 300 ps of hold at SS. Time such a top flat
+instead, with both copies' netlists and each copy's parasitics read by instance path, as ``make
+pair-flat-timing`` does. That counts from the registers' own arrival. Keep the copies' clock pins, ``apb_clk``
+too, within a few picoseconds of each other, since hold inside the block has 6.6 ps to spare at FF.
 
 Test
 ----
 
-Scan shift runs both clocks at 10 ns with ``test_mode`` and ``scan_en`` at 1. In releases 1.1 and 1.2 there are 16 chains
-on ``core_clk`` (``scan_in[0]`` to ``[15]``) of 902 or 903 flops, chain 7 of 911, and one of 235 flops on
-``apb_clk`` (``scan_in[16]``). The ECO's 8 new ``core_clk`` registers joined chain 7 and its 26 new
-``apb_clk`` registers chain 16, each synchronizer's first stage just ahead of its second; release 1.0's chains
-7 and 16 hold 903 and 209 flops. No chain ends on a synchronizer's first stage. The spare flops are on no
+Scan shift runs both clocks at 10 ns with ``test_mode`` and ``scan_en`` at 1. Every clock gate passes the
+clock while ``test_mode`` is 1, in shift and in capture. In release 2.0 there are 16 chains on ``core_clk``
+(``scan_in[0]`` to ``[15]``) of 903 or 904 flops and one of 235 flops on ``apb_clk`` (``scan_in[16]``). In
+releases 1.1 and 1.2 the 16 ``core_clk`` chains hold 902 or 903 flops, chain 7 911, and release 1.0's chains 7
+and 16 hold 903 and 209 flops. No chain ends on a synchronizer's first stage, and the spare flops are on no
 chain. The kit's scan flops have an inverting output only, so a chain can invert the bits it shifts. ``make
-eco1-scan-shift`` traces each chain's inversion from the netlist and shifts a pattern and a walking one through
-every chain. In the pair, chains 0 to 16 belong to copy 0 and 17 to 33 to copy 1.
+gcal2-scan-shift`` traces each chain's inversion from the netlist and shifts a pattern and a walking one
+through every chain. In the pair, chains 0 to 16 belong to copy 0 and 17 to 33 to copy 1. The enables of the
+clock gates are not observed by scan, because the gates pass the clock in capture too.
 
 Reset
 -----
@@ -220,6 +236,8 @@ answers ``apb_pslverr`` with no effect. ``irq`` is 1 exactly when ``IRQ_STATUS``
 handler reads ``IRQ_STATUS`` once a copy and writes the value back to ``STATUS`` to clear what it serves, in
 place of 32 reads of ``STATUS`` and ``IRQ_ENABLE``. ``ID`` reads 0x47434C03.
 
+Release 2.0 has exactly the registers of release 1.2.
+
 The *Placid-GCAL interface*, section "Earlier releases", lists every register that differs between the
 releases and what copies of 1.0 and 1.1 answer to the new addresses. Read ``ID`` before you program
 ``IRQ_ENABLE`` or read ``COUNT_LIMIT`` or ``IRQ_STATUS``.
@@ -227,47 +245,48 @@ releases and what copies of 1.0 and 1.1 answer to the new addresses. Read ``ID``
 Spare cells
 -----------
 
-Release 1.1 placed 533 spare cells for changes made in the metal layers alone, 0.54% of the 98,060 cells of
-release 1.0. They stand in 41 groups of 13 spread over the logic band, each of two DFFHQN flops, two NAND2,
-two NOR2, two inverters, an AO22, an XOR2, a buffer, a TIEHI cell and the TIELO cell that holds every free
-input of the group low, the flops' clock pins included. The spare cells are dont_touch and on no scan chain.
-Release 1.2 uses 37 of them, in groups 03 to 08, 16 and 24, and leaves 455 logic spares free, among them every
-flop and TIEHI cell (``runs/eco2.rst``).
+Release 2.0 holds 544 spare cells for changes made in the metal layers alone, in 34 groups of 16. Each group
+has two DFFHQNx2 flops, two NAND2x2, two NOR2x2, two INVx3, an AO22x2, an XOR2x2, an AOI21x1, an OAI21x1,
+two BUFx6f, a TIEHI cell and the TIELO cell that holds every free input of the group low, the flops' clock
+pins included. The cells have two to six times the drive of release 1.1's, so that one can drive a new net
+across a unit. The groups stand at the control logic of each unit, at the centres of the unit's flops: four
+at the register file, four at the sequencer, two each at the load port, the result chain, the update unit, the
+broadcast and the visibility buffer, one at each lane, and eight on a row across the logic band. A
+register-file flop is a median 4.6 um and at most 11.1 um from the nearest group (``make gcal2-spare-reach``), against 21.9 and 33.7 um in
+release 1.2. The spare cells are dont_touch and on no scan chain, and release 2.0 uses none of them.
 
-*Spare cells of release 1.2* in this folder lists every spare cell with its name, cell, place, orientation,
+*Spare cells of release 2.0* in this folder lists every spare cell with its name, cell, place, orientation,
 group, state (free, used or tie) and, for a used one, the net it drives. It is generated from the routed
-layout, and the same list is ``spares.csv`` in the hand-off folder; ``make eco2-check-spares`` fails if the
-page no longer matches the layout. *Spare cells of release 1.1* keeps the list of 1.1.
+layout, and the same list is ``spares.csv`` in the hand-off folder; ``make gcal2-check-spares`` fails if the
+page no longer matches the layout. *Spare cells of release 1.2* and *Spare cells of release 1.1* keep the lists
+of those releases.
 
-What release 1.2 showed about using them:
+What release 1.2 showed about using spares, which 2.0's groups answer:
 
-* The cells are the kit's smallest, and many start nets near them are driven by small complex gates and
-  flops, which reach about 22 um with a transition under 320 ps. Only group 06 lies that near the register
-  file; groups 05 and 07 lie 35 to 40 um from it. A change far from a group needs its BUF spares, and a
-  signal with several loads needs one.
-* The tie nets of groups 06, 07, 34 and 35 have wires on M5. A change that takes a spare of those groups and
-  must keep M5 routes the tie net again on M2 to M4 and joins it to its M5 wires, as ``flow/eco2/`` does.
-* With most cells of a group in use, the router could not reach some pins beside each other: the output of
-  ``spare_06_nand2_2`` and the inputs of ``spare_06_ao22_8``. Use at most six cells of a group.
+* Release 1.1's cells were the kit's smallest, and start nets driven by small complex gates and flops reach
+  about 22 um with a transition under 320 ps. Only group 06 of 1.1 lay that near the register file.
+* The tie nets of a group can have wires on M5. A change that must keep M5 routes the tie net again on M2 to
+  M4 and joins it to its M5 wires, as ``flow/eco2/`` does.
+* With most cells of a group in use, the router could not reach some pins beside each other. Use at most
+  eight cells of a group.
 
-To use a spare, cut its input from the group's ``spare_NN_low`` net and wire it on M2 to M4; the group's
-TIEHI cell gives a logic 1. A spare flop joins the clock tree only through a wire to a nearby clock leaf, so
-time its clock arrival against the leaf's sinks before you use it.
+To use a spare, cut its input from the group's ``spare_NN_low`` net and wire it on M2 to M4; the group's TIEHI
+cell gives a logic 1. A spare flop joins the clock tree only through a wire to a nearby clock leaf, so time its
+clock arrival against the leaf's sinks before you use it.
 
 Known limits
 ------------
 
 * The SRAM Liberty views are typical only, so SRAM timing is derated by 10%, and their power is not the
-  specification's. The slack through SRAM arcs, the drop and the power are estimates, and power and drop are
-  upper bounds.
+  specification's. The slack through SRAM arcs, the drop and the power are estimates.
 * The SRAMs have no layout in the GDS. Their LEF pins are checked, and DRC and LVS treat them as black boxes.
-* DRC in sign-off runs on a fifth of the 10 um windows, as the command draws them. ``runs/pair.rst`` lists
-  which windows on the pair's seam were drawn over all seeds and which never were, ``runs/eco1.rst`` which
-  windows holding 1.1's new and spare cells were (68 of 73 over nine draws), and ``runs/eco2.rst`` which
-  windows that 1.2's new wiring crosses were.
+* DRC in sign-off runs on a fifth of the 10 um windows, as the command draws them. ``runs/pair.rst``,
+  ``runs/eco1.rst`` and ``runs/eco2.rst`` list which windows of the seam and of the changes of 1.1 and 1.2 were
+  drawn over all seeds.
 * The pair's port budgets stay open in sign-off, for the reason given under port timing; flat timing stands
   in.
-* Hold at FF has 3.7 ps to spare in the block of releases 1.1 and 1.2 (7.6 ps in 1.0), on the scan input
-  of ``u_regs.u_sync_count.sync_q[5]``, whose ``apb_clk`` leaf took 24 of 1.1's new registers.
-* The router of 1.1's ECO redrew the wires of 398 start nets whose connections did not change, near the new
-  cells. Release 1.2 redrew none: its 70 rerouted nets are the new ones and those that gained or lost a pin.
+* Hold at FF has 6.6 ps to spare in the block of release 2.0 (3.7 ps in releases 1.1 and 1.2).
+* Release 2.0 has 5,799 hold buffers, 0.97 mW a copy (``runs/power.rst``).
+* The equivalence of release 2.0 against release 1.2 leaves the 20 SRAM clock gates out, because SRAMs are
+  compared at their pins; the bench and the plan's rule that every reader takes ``rdata`` only after its own
+  read stand in for them (``runs/release.rst``).

@@ -273,3 +273,44 @@ verdicts as ``mut5``. ``mut5`` also measured coverage over the ten runs::
     branches pass 98.687 % (at least 90), 526 of 533 covered
     all pass 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent, 2 set aside)
     control pass 90 % (at least 70), 18 of 20 caught (2 others proved equivalent)
+
+Mutants of release 2.0
+======================
+
+The sign-off of release 2.0 in run ``release21`` drew its mutants on the 2.0 RTL and ran them on the locked
+bench, 1.2's testbench with its twelve runs::
+
+    PASS  mutants      2 of 2 items passed, 1156 s
+    all 100 % (at least 85), 30 of 30 caught (1 others proved equivalent, 2 set aside)
+    control 90 % (at least 70), 18 of 20 caught (3 others proved equivalent)
+
+Six of the drawn mutants name a clock gate or its enable in the sign-off's list (``mutants/mutants.csv``):
+13 and 17 on gated clocks, and 92, 104, 107 and 112 on enables. The bench caught all six. The two survivors
+are in the sequencer, in logic that release 1.2 has too, and survivor 100 changes a register that also
+feeds the written flags' new gate enable.
+
+.. list-table:: Survivors of release 2.0
+   :header-rows: 1
+   :widths: 6 24 36 34
+
+   * - number
+     - mutation
+     - what it changes
+     - verdict
+   * - 100
+     - ``fe_k == 4'd0`` inverted in ``first_group`` (``u_seq``)
+     - The written flags of the iteration's own parity are cleared at groups 1 to 15 of round 0 instead of
+       at group 0, and the written flags' clock gate opens in those cycles instead. No write-back of the
+       iteration's own words reached those flags during round 0 in any run, so every result and cycle
+       count stays the same
+     - Not argued equivalent. A run that catches it would need a write-back of the current parity during
+       round 0, which the locked bench does not make. Listed, no test added
+   * - 105
+     - ``lane_flush[1] == 6'd0`` stuck at 1 in ``end_now`` (``u_seq``)
+     - A channel may end while the Y lanes' flush counter still runs. In every run the counter had reached
+       zero long before both polarizations stopped, because a stop waits for the update unit's verdict on
+       the last iteration, which comes after the last token has left the lanes
+     - Not argued equivalent: the margin between the counter and the verdict is not proven for every
+       configuration. Listed, no test added
+
+The bench is locked, so neither survivor gets a new test, and neither changes the design.

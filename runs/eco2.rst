@@ -231,3 +231,25 @@ Trials
 
 What was not checked: DRC outside the windows drawn; the spare flops and the free spares' function, which no
 test exercises.
+
+A mapping that changed between builds
+-------------------------------------
+
+The CI run of commit fbc74d4 rebuilt release 1.2 with another netlist than the sign-off runs ``release13`` and
+``release21``. In its fourth closing attempt the mapping took ``eco1__065045_``, the input of the register
+``u_regs.slave_error_q``, for the APB setup term and(``apb_psel``, not ``apb_penable``, not
+``u_apb_reset.reset_q[1]``), where the sign-off builds had taken ``net14983``. That input also reads the write
+data, ``apb_pwrite`` and the address decode, so it equals the term only where those held true, as they did in
+every random pattern of that run. The routed netlist was then no longer equal to 1.2's RTL, and its
+equivalence ran out of its hour with one compare point undecided::
+
+    eqcheck: Verdict: INCONCLUSIVE (exit 2): budget-exhausted the wall budget ran out
+    ladder: budget-exhausted: 1 compare points are not decided: _18875_[0]@1
+
+The patterns came out in another order because the simulator read each cell's inputs from a set, whose order
+changes from one Python process to the next. Since commit 684ac45 the inputs are read in sorted order, and a
+proposed net is taken only once its cone reads nothing but the term's held signals and it equals the term over
+every value of them (at most 2^16). All four attempts then give the map of ``release21`` line for line, and the
+proof refuses ``eco1__065045_``. ``flow/eco2/test_spares_map.py`` checks the proof on a small netlist, with a
+net that differs from the term in some values, one of the wrong polarity and cones that read a free port, a
+register or a tie cell; it runs with the model's tests in ``make check``.

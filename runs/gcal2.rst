@@ -71,7 +71,46 @@ release 1.2's 3.7 ps::
 
 a scan input between two gated branches, which the routed ECO had left at its 3 ps margin. ``gcal2h`` repairs
 hold to 8 ps in the routed ECO (``eco(hold_margin)``), and finished at +5.5 ps setup and +23.2 / +8.0 ps hold
-at SS / FF with 96,158 cells, its tree unchanged (305.9 / 49.4 ps at SS). This is the layout of release 2.0.
+at SS / FF with 96,158 cells, its tree unchanged (305.9 / 49.4 ps at SS), and signed off in ``release21``.
+
+Chains by clock gate
+--------------------
+
+``gcal2h`` had 14,886 hold buffers against 7,357 in release 1.2, 9,559 of them on scan inputs
+(``hold_buffers_2_0.rst``). Each scan input's launch and capture clocks in its routed netlist showed the
+cause. In shift mode every gate passes the clock, but each gate's branch has an insertion of its own, and the
+stitch by place alone put flops behind different gates next to each other on 6,435 of the 14,700 links:
+
+.. list-table::
+   :header-rows: 1
+
+   * - scan link, launch and capture clock
+     - ``gcal2h`` links
+     - ``gcal2h`` hold buffers
+     - ``gcal2i`` links
+     - ``gcal2i`` hold buffers
+   * - on one clock leaf
+     - 5,907
+     - 4
+     - 11,346
+     - 3
+   * - one gate, two leaves
+     - 2,079
+     - 442
+     - 2,622
+     - 745
+   * - two gates
+     - 6,435
+     - 9,711
+     - 437
+     - 476
+
+``gcal2i`` stitches each column of the die gate by gate, every gate's flops in a serpentine of their own and
+the gates from south to north (``scan(order)``), so that the 16 core chains change gate 405 times. That costs
+7.4 mm of scan wire by placed distance (49.5 against 42.1 mm). The layout routed with 5,799 hold buffers,
+87,113 cells against 96,158, 13,454.8 against 14,205.1 um2 of cells, at +8.2 ps setup and +25.4 / +7.4 ps hold
+at SS / FF. Its tree gives 298.6 / 50.3 ps at SS, 222.9 / 40.7 ps at TT and 185.5 / 42.8 ps at FF. This is the
+layout of release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -112,6 +151,48 @@ at SS / FF with 96,158 cells, its tree unchanged (305.9 / 49.4 ps at SS). This i
      - +5.5
      - +23.2 / +8.0
      - 305.9 / 49.4
+   * - ``gcal2i``
+     - 87,113
+     - 5,799
+     - +8.2
+     - +25.4 / +7.4
+     - 298.6 / 50.3
+
+Equivalence against release 1.2
+-------------------------------
+
+The first job compared 1.2's patched RTL with 2.0's synthesized netlist in one piece, each clock gate read as
+the enable of its registers. In ``release21`` it ended INCONCLUSIVE at its budget of 1,200 s, with 5,051
+registers unpaired: registers that 2.0 clocks through gates of their own on the free clock, where 1.2 holds
+them behind its unit gate with a multiplexer. The same comparison of the two RTLs, flat, also ended
+INCONCLUSIVE, after 1,800 s. The check now runs unit by unit (``gcal2-equivalence-1.2``): each of the eight
+units under a wrapper with 1.2's ports, where the lanes and the update unit take their clock from a gate on
+``free_clk`` and ``gate_enable`` in both releases as at the top, and the top's own wiring twice, once with
+2.0's new unit ports unread and once with the gated units clocked through them. On the build of
+``release22``, from a checkout of commit ae6cc2a, all ten jobs end EQUIVALENT in 83 s on four threads::
+
+    top      exit 0  EQUIVALENT           6 s
+    topgate  exit 0  EQUIVALENT           9 s
+    regs     exit 0  EQUIVALENT           1 s
+    load     exit 0  EQUIVALENT           2 s
+    visbuf   exit 0  EQUIVALENT           1 s
+    bcast    exit 0  EQUIVALENT           0 s
+    seq      exit 0  EQUIVALENT           1 s
+    lane     exit 0  EQUIVALENT           1 s
+    update   exit 0  EQUIVALENT          25 s
+    result   exit 0  EQUIVALENT           1 s
+
+Copies of the 2.0 RTL with one wrong gate enable each gave NOT-EQUIVALENT, with the changed gate named: the
+lane's ``u_out_wpp_gate`` without ``entry_last``, the update unit's ``u_context2_gate`` on the wrong phase
+bit, and the register file's ``u_ratio_gate`` without ``apb_rst``. The lanes' ``gate_enable`` tied to the
+update unit's enable at the top passed ``top``, which leaves that port unread, and left ``topgate``
+INCONCLUSIVE after 900 s, so it is not passed but gives no counterexample either.
+
+What the check leaves open: the whole-design claim follows from the unit and top jobs by composition, which is
+an argument rather than one run. The candidate takes the 2.0 RTL's x bits as 0 (case defaults and reads past
+the end of three arrays, which 1.2 has too), so the proof covers that choice alone. The 20 SRAM clock gates,
+``test_mode`` or ``scan_en`` at 1, glitches and crossings are not compared. The 2.0 netlist is tied to the
+2.0 RTL by ``gcal2-equivalence-final``.
 
 The utilization at the floorplan is 64.10% of 1.2's core, 1.9 points under the 66% that sized the outline,
 and the floorplan check prints it as OPEN with its row in ``signoff/pending``.

@@ -471,3 +471,140 @@ Not run or still open
   windows that its new wiring crosses, and (9, 1) and (13, 1) were never checked by the deck (``eco2.rst``).
 * The SRAM views are typical only, so the slack through SRAM arcs, the drops and the power are estimates.
 * No test exercises the free spares or the spare flops.
+
+Release 2.0
+===========
+
+Release 2.0 is commit e4f8be5. Run ``release22`` cloned it afresh, linked ``build/`` to an empty folder and ran
+``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` with an empty ``HOME``. It rebuilt releases 1.0, 1.1 and 1.2,
+laid out release 2.0 from ``rtl2/`` to GDS, built the release-2.0 hand-off folder and the pair on the 2.0
+views, ran the sign-off command on each and then every own check, and ended with::
+
+    signoff: summary
+    gcal: SIGNOFF PASS gcal: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    gcal_eco1: SIGNOFF PASS gcal_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    gcal_eco2: SIGNOFF PASS gcal_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    gcal2: SIGNOFF PASS gcal2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    gcal_pair: SIGNOFF OPEN gcal_pair (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt, goals, faults, record
+    check-route: PASS
+    check-floorplan: PASS
+    check-liberty: PASS
+    clock-report: PASS
+    equivalence-final: PASS
+    reset-x: PASS
+    scan-shift: PASS
+    eco1-check-route: PASS
+    eco1-check-floorplan: PASS
+    eco1-check-liberty: PASS
+    eco1-clock-report: PASS
+    eco1-equivalence: PASS
+    eco1-reset-x: PASS
+    eco1-scan-shift: PASS
+    eco1-check-spares: PASS
+    eco2-check-route: PASS
+    eco2-check-liberty: PASS
+    eco2-clock-report: PASS
+    eco2-equivalence: PASS
+    eco2-reset-x: PASS
+    eco2-scan-shift: PASS
+    eco2-check-spares: PASS
+    gcal2-check-route: PASS
+    gcal2-check-floorplan: PASS
+    gcal2-check-liberty: PASS
+    gcal2-clock-report: PASS
+    gcal2-equivalence-final: PASS
+    gcal2-equivalence-1.2: FAIL
+    gcal2-reset-x: PASS
+    gcal2-scan-shift: PASS
+    gcal2-check-spares: PASS
+    pair-flat-timing: FAIL
+    pair-check-seam: PASS
+
+The whole make took 2 hours 53 minutes and exited with status 2 on the two failed own checks. For part of
+that time the machine also ran the first runs of the new equivalence job, the release run below and a CI
+run, so the figure is longer than the make alone would take. The rebuilt final DEFs of releases 1.0, 1.1 and 1.2 equal those of ``release13`` line for line but
+for the header, and that of 2.0 equals the layout ``gcal2i`` of ``runs/gcal2.rst``.
+
+Two own checks failed. ``gcal2-equivalence-1.2`` in that commit was still the flat job of 1.2's RTL against
+2.0's netlist, which had ended INCONCLUSIVE in ``release21``; it was stopped after 5 minutes, once the
+unit-by-unit job of commit ae6cc2a was ready. That job, run on the same build from a checkout of ae6cc2a,
+passed, all ten jobs EQUIVALENT in 83 s on four threads (``gcal2.rst``). ``pair-flat-timing`` failed at SS::
+
+    flat: ss setup WNS -18.2 ps, hold WNS 25.4 ps over the whole pair
+    scan_out[22] (output)                 740.70  758.89  -18.19 (VIOLATED)
+    scan_out[5] (output)                  740.70  758.40  -17.70 (VIOLATED)
+
+Those are the ends of chain 5 of each copy, bound in func mode to one core period from the clock edge with
+the copies' insertion counted. The chains of 2.0 now run gate by gate and these two end farther from the
+south edge than before. The script stops at the first corner that misses, so TT and FF were not timed. The
+miss is listed in ``signoff/pending`` and is not repaired.
+
+Release 2.0
+-----------
+
+The sign-off of ``gcal2`` passed every check, frozen and the power goal included::
+
+    PASS  frozen       4 of 4 items passed, 403 s
+    PASS  slack        42 of 42 items passed, 526 s
+    PASS  power        4 of 4 items passed, 817 s
+    PASS  goals        4 of 4 items passed, 0 s
+    figures: bench_iteration_cycles=1052 bench_channel_overhead_cycles=164 bench_x_alone_iteration_cycles=1048 synth
+    SIGNOFF PASS gcal2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``signoff run signoff/gcal2.toml --release`` on the same build (eight jobs, 36 minutes, beside the pair's
+sign-off and the make's own checks) ended in the same way, with the record check comparing the figures
+just written::
+
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS gcal2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Power at TT on the workload is 68.8 mW, 12.0 mW of it in the SRAMs at their Liberty views, against 147.3 mW
+for release 1.2 (``power.rst``). The static drop is 0.32% on VDD and 0.33% on VSS. The own clock report gives
+298.6, 222.9 and 185.5 ps of insertion and 50.3, 40.7 and 42.8 ps of skew at SS, TT and FF over 14,475
+``core_clk`` sinks, the SRAM clock pins included. The Liberty views agree with the macro's own extracted timing within 2.14%, 1.66% and 2.96% at SS, TT and FF
+(``make gcal2-check-liberty``).
+
+The pair
+--------
+
+The pair, built on the 2.0 views, passed every sign-off check but its port budgets, the open item of
+``signoff/pending``: -355.5 ps setup and -302.8 ps hold at SS. It drew 138.3 mW (each copy at the macro's
+68.8 mW) and dropped 0.20% on VDD and 0.21% on VSS in its grid. The seam check passed (64 of 64 straps, 275
+of 275 stream outputs meet their twins). Flat timing missed at SS on two scan outputs, as given above; across
+the seam it had +231.0 ps of setup and +171.4 ps of hold.
+
+Hand-off views of release 2.0
+-----------------------------
+
+``make handoff`` wrote ``build/gcal2/handoff`` with this manifest::
+
+    # gcal release 2.0 hand-off views, written by make
+    # commit e4f8be5636a248a645d00be302d632a71cdacbdd
+    # file, bytes, SHA-256
+    gcal.gds 151740748 6abd49b49face62793956673768ae8ffb1a09653acc76a2d23f52efbae9d183e
+    gcal.lef 114533 6e6e3f572789ce02e8d0be2654b24be800a60d031899ed64f05b725cfcccf347
+    gcal.v 10900612 da756805c6825a1fb722626cc1e500c9bbe755dbe99e80dfbb887ad0bc542f90
+    gcal_ff.lib 1730227 5f1a8fc1953b4e899ec68cb20bd8d7a246ac38570d9842efbd625e9d617bff8b
+    gcal_ff.spef 113863829 d19b9da48c9ca90ee354065d325cebf2c3c51ac7b4d86f78a0d71d4294c25fc5
+    gcal_func.sdc 299758 5f6e2e648ff87519212288628db120179fc07fba93d63c299838fb61c4b7391f
+    gcal_shift.sdc 309586 b3ad1ab0c59a53404edde9d5501d25a1a61e98cd8584937260143c8acf1cdf64
+    gcal_ss.lib 1795939 960a27ed4809002b08d0e58cd197a0f38576b4c1a10c2f4e56ffed8e7fe2a797
+    gcal_ss.spef 113863829 d19b9da48c9ca90ee354065d325cebf2c3c51ac7b4d86f78a0d71d4294c25fc5
+    gcal_tt.lib 1760053 bac800b298add4561fdd9a77052b08da7d3a9e4c11d1f07b1b7a5277a197f12b
+    gcal_tt.spef 113863829 d19b9da48c9ca90ee354065d325cebf2c3c51ac7b4d86f78a0d71d4294c25fc5
+    spares.csv 34033 183c2d50e4a4c1167517501fc2905d19f5d39c37487fb9df11ae91e5bd7b0292
+
+``make handoff-1.2``, ``make handoff-1.1`` and ``make handoff-1.0`` still build the earlier releases' views
+from this commit, each in its own build folder, since their layouts are rebuilt unchanged.
+
+Not run or still open
+---------------------
+
+* The pair is not signed off, for the reason in ``signoff/pending``, and its flat timing misses at SS on two
+  scan outputs.
+* The utilization of 2.0 at the floorplan is 64.10%, listed in ``signoff/pending``.
+* Hold at FF has 6.6 ps to spare in the block, above 1.2's 3.7 ps.
+* DRC ran on a fifth of each die's windows as drawn.
+* The SRAM views are typical only, so the slack through SRAM arcs, the drops and the power are estimates.
+* No test exercises the free spares or the spare flops.

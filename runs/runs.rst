@@ -350,7 +350,117 @@ fill; the 20 SRAMs add 25,111.2 um2.
      - 0 (DRC and LVS pass at both levels)
      - 98,788
      - 14,555
+   * - ``eco2drc7`` to ``eco2drc37``
+     - 68f2eea
+     - sign-off DRC of ``release13``'s 1.2 layout with seeds 7 to 37, each stopped unless its draw reached
+       window (9, 1) or (13, 1): seed 8 reached (13, 1) and seed 37 (9, 1), and both passed (``eco2.rst``)
+     -
+     -
+     -
+     -
+     - 0
+     - 98,788
+     - 14,555
+   * - ``gcal2a``
+     - c60e7b5 with the SRAM and Gray-counter gates of 1bd10c1
+     - release 2.0 with its SRAM gates alone, to finish; power alone in sign-off, 84.1 mW; clock report fails,
+       70.7 ps of skew at SS (``gcal2.rst``)
+     - +23.6
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - 101,297
+     - 14,780
+   * - ``gcal2c``
+     - 1bd10c1 with the gate moves of 88571ca
+     - whole 2.0 RTL, to finish: 86.5 ps of skew and 385.9 ps of insertion at SS after routing
+     - -46.1
+     - -1,281
+     - +3.2 (FF)
+     - 0
+     - 0
+     - 103,559
+     - 14,856
+   * - ``gcal2e``
+     - 88571ca
+     - tree on wires estimated from the extraction rules, to GDS; sign-off ``gcal2.trial``: 28 checks pass,
+       power 70.3 mW, ``rtl`` fails on arrays read as memories and ``record`` on a missing row
+     - +0.6 (sign-off +10.9)
+     - 0
+     - +4.5 (FF; sign-off +4.7)
+     - 0
+     - 0
+     - 95,560
+     - 14,169
+   * - ``gcal2f``
+     - 88571ca with the packed arrays of 70e3d19
+     - arrays packed, to finish: insertion at SS 363.8 ps, latest late arrival 388.7 ps against 380
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     -
+   * - ``gcal2g``
+     - b6be471
+     - every gate one level deep, setup repaired after the shift repair, to GDS; sign-off ``equiv``, ``rtl``,
+       ``frozen``, ``electrical``, ``slack`` pass (``gcal2g.quick``), power 70.2 mW (``gcal2g.power``); hold at
+       FF 3.4 ps, under 1.2's 3.7 ps
+     - +7.9 (sign-off +22.0)
+     - 0
+     - +4.0 (FF; sign-off +3.4)
+     - 0
+     - 0
+     - 94,761
+     - 14,098
+   * - ``gcal2h``
+     - 7190de9
+     - routed ECO repairs hold to 8 ps, to GDS
+     - +5.5
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 96,158
+     - 14,205
+   * - ``release21``
+     - 1e50319
+     - ``make signoff`` from a clean checkout: 1.0, 1.1, 1.2 and 2.0 SIGNOFF PASS, the pair OPEN on its slack;
+       every own check but ``gcal2-equivalence-1.2`` (INCONCLUSIVE at 1,200 s) passed; power 70.4 mW
+     - +21.0
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0 (DRC and LVS pass)
+     - 96,158
+     - 14,205
+   * - ``gcal2i``
+     - e4f8be5
+     - scan chains by clock gate, to GDS; 5,799 hold buffers; sign-off ``gcal2i``: every check but ``record``
+       (no row of gcal2 yet) passes, power 68.8 mW
+     - +8.2 (sign-off +17.4)
+     - 0
+     - +7.4 (FF; sign-off +6.6)
+     - 0
+     - 0 (DRC and LVS pass)
+     - 87,113
+     - 13,455
+   * - ``release22``
+     - e4f8be5
+     - ``make signoff`` from a clean checkout: 1.0, 1.1, 1.2 and 2.0 SIGNOFF PASS, the pair OPEN on its slack,
+       ``--release`` of 2.0 PASS; own checks pass but ``pair-flat-timing`` (-18.2 ps at SS on two scan
+       outputs) and the old flat ``gcal2-equivalence-1.2``, stopped; the unit-by-unit job of ae6cc2a passes;
+       power 68.8 mW
+     - +17.4
+     - 0
+     - +6.6 (FF)
+     - 0
+     - 0 (DRC and LVS pass)
+     - 87,113
+     - 13,455
 
 Records: ``lanes.rst``, ``place.rst``, ``bench.rst``, ``route.rst``, ``signoff.rst``, ``ir.rst``, ``pair.rst``,
-``liberty.rst``, ``release.rst``, ``eco1.rst``, ``eco2.rst``. ``signoff.csv`` is written by the sign-off
-command's ``--record`` option, last by ``release13``.
+``liberty.rst``, ``release.rst``, ``eco1.rst``, ``eco2.rst``, ``gcal2.rst``, ``power.rst``. ``signoff.csv`` is written by the sign-off
+command's ``--record`` option, last by ``release22``.

@@ -16,6 +16,23 @@ gcal,solve_128_cycles,134820
 gcal,synth_cells,85963
 gcal,timed_endpoints,63992
 gcal,wire_length_um,742001
+gcal2,bench_channel_overhead_cycles,164
+gcal2,bench_iteration_cycles,1052
+gcal2,bench_x_alone_iteration_cycles,1048
+gcal2,cell_area_um2,13454.8
+gcal2,core_area_um2,56770.4
+gcal2,die_area_um2,57868
+gcal2,excepted_endpoints,412
+gcal2,exceptions,24
+gcal2,hold_slack_ns,0.006648
+gcal2,max_delays_ns,0.7407
+gcal2,period_ns,0.7407
+gcal2,power_mw,68.7833
+gcal2,setup_slack_ns,0.017366
+gcal2,solve_128_cycles,134820
+gcal2,synth_cells,75970
+gcal2,timed_endpoints,64394
+gcal2,wire_length_um,699225
 gcal_eco1,bench_channel_overhead_cycles,164
 gcal_eco1,bench_iteration_cycles,1052
 gcal_eco1,bench_x_alone_iteration_cycles,1048
@@ -56,11 +73,11 @@ gcal_pair,core_area_um2,127483
 gcal_pair,die_area_um2,127483
 gcal_pair,excepted_endpoints,152
 gcal_pair,exceptions,12
-gcal_pair,hold_slack_ns,-0.302563
+gcal_pair,hold_slack_ns,-0.302806
 gcal_pair,max_delays_ns,0.7407
 gcal_pair,period_ns,0.7407
-gcal_pair,power_mw,295.365
-gcal_pair,setup_slack_ns,-0.339483
+gcal_pair,power_mw,138.297
+gcal_pair,setup_slack_ns,-0.3555
 gcal_pair,synth_cells,40
 gcal_pair,timed_endpoints,2050
-gcal_pair,wire_length_um,41389.6
+gcal_pair,wire_length_um,41440
