@@ -508,8 +508,8 @@ from a reading of release 1.2 before the change, and ER3-10 from a CI run during
    * - ER3-8
      - CI had been timed only beside a sign-off, at 37 min 47 s (medium)
      - Not closed. A timed CI run of commit ae6cc2a stopped on a full disk after 36 minutes, in the finish
-       of 1.1; the function checks took 23 minutes in another run. The whole check is estimated at 55 to 60
-       minutes with 2.0's stages, which is not a measurement
+       of 1.1; the function checks took 23 minutes in another run. A second run had reached the routed ECO
+       of 1.0 after 45 minutes when it was stopped, so the check likely exceeds 60 minutes
      - CI script on a fresh clone with an empty ``HOME`` (``README.rst``, "How to build and test"), and the
        CI run of the landing that carries this table
    * - ER3-9
