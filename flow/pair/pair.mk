@@ -27,7 +27,15 @@ GCAL_VIEWS=$(PAIR_VIEWS) /usr/bin/time -f '$(1): %e s wall' $(LAYOUT) flow/pair/
 grep '^$(1):' $(PAIR_OUT)/$(1).log
 endef
 
-$(PAIR_OUT)/views.stamp: FORCE $(PAIR_VIEWS)/gcal.lef $(PAIR_VIEWS)/gcal.gds
+# The default views are release 2.0's, which its own make builds: the pair asks that make for them first, so
+# that the pair can be built on a fresh folder without the sign-off target.
+ifeq ($(PAIR_VIEWS),build/gcal2/views)
+PAIR_VIEW_MAKE := gcal2-views gcal2-gds
+else
+PAIR_VIEW_MAKE := $(PAIR_VIEWS)/gcal.lef $(PAIR_VIEWS)/gcal.gds
+endif
+
+$(PAIR_OUT)/views.stamp: FORCE $(PAIR_VIEW_MAKE)
 	$(call pair_stamp,$(PAIR_VIEW_FILES))
 
 $(PAIR_OUT)/floorplan.stamp: FORCE $(PAIR_OUT)/synth/gcal_pair.v $(PAIR_OUT)/views.stamp
