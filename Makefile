@@ -44,7 +44,7 @@ synth: $(BUILD)/synth/$(TOP).v
 
 # floorplan: outline, macros, pins, taps
 $(BUILD)/floorplan.stamp: FORCE $(BUILD)/synth/$(TOP).v
-	$(call stamp,$(BUILD)/synth/$(TOP).v flow/floorplan.tcl flow/libraries.tcl constraints/gcal_flow.sdc constraints/gcal_func.sdc,design synth floorplan pdn)
+	$(call stamp,$(BUILD)/synth/$(TOP).v flow/floorplan.tcl flow/libraries.tcl constraints/gcal_flow.sdc constraints/gcal_func.sdc $(LEVEL_SDC),design synth floorplan pdn)
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
 	GCAL_BUILD=$(BUILD) $(LAYOUT) flow/floorplan.tcl > $(BUILD)/floorplan.log 2>&1 || { tail -20 $(BUILD)/floorplan.log; exit 1; }
@@ -88,11 +88,12 @@ $(BUILD)/stitch.odb: $(BUILD)/stitch.stamp
 	grep '^stitch:' $(BUILD)/stitch.log
 
 # timing-driven placement, repair and legalization, with reports
+# A level that lays out under constraints of its own names them in LEVEL_SDC, so that its stamps follow them.
 # PLACE_INPUT names the stage that it starts from: the stitch, or a level's spare cells.
 PLACE_INPUT ?= stitch
 
 $(BUILD)/place.stamp: FORCE $(BUILD)/$(PLACE_INPUT).odb
-	$(call stamp,$(BUILD)/$(PLACE_INPUT).odb flow/place.tcl flow/port_buffers.tcl flow/report.tcl,design synth floorplan place report)
+	$(call stamp,$(BUILD)/$(PLACE_INPUT).odb flow/place.tcl flow/port_buffers.tcl flow/report.tcl $(LEVEL_SDC),design synth floorplan place report)
 
 $(BUILD)/place.odb: $(BUILD)/place.stamp
 	GCAL_BUILD=$(BUILD) GCAL_PLACE_INPUT=$(PLACE_INPUT) $(LAYOUT) flow/place.tcl > $(BUILD)/place.log 2>&1 || { tail -20 $(BUILD)/place.log; exit 1; }

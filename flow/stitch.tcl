@@ -97,9 +97,13 @@ proc clock_gate {inst} {
     return ""
 }
 
-# Chain a column gate by gate, each gate's flops in a serpentine of their own, the gates from south to north.
-# A scan input fed from a flop behind another gate sits on another branch of the tree and needs hold buffers
-# in shift, so a chain that keeps each gate's flops together needs them only where it changes gate.
+# Chain a column gate by gate, each gate's flops in a serpentine of their own. A scan input fed from a flop
+# behind another gate sits on another branch of the tree and needs hold buffers in shift, so a chain that keeps
+# each gate's flops together needs them only where it changes gate. The gates are taken from north to south by
+# the mean height of their flops, so that the chain ends at the southernmost gate, near its scan output on the
+# south edge, and its long wire is the scan input's, which the functional bound of the scan pins times against
+# the later clock of the first flop. A chain that ended at the northernmost gate left a long wire at its scan
+# output, which missed that bound once a host's clock insertion came before the macro's.
 proc gate_groups {insts} {
     set groups {}
     foreach inst $insts { dict lappend groups [clock_gate $inst] $inst }
@@ -109,8 +113,9 @@ proc gate_groups {insts} {
         foreach inst $members { incr total [lindex [$inst getLocation] 1] }
         lappend order [list [expr {$total / [llength $members]}] $gate]
     }
+    set sequence [lreverse [lsort -integer -index 0 $order]]
     set chain {}
-    foreach entry [lsort -integer -index 0 $order] {
+    foreach entry $sequence {
         lappend chain {*}[serpentine [dict get $groups [lindex $entry 1]]]
     }
     puts "stitch: a column of [llength $insts] flops behind [dict size $groups] clock gates or ports"

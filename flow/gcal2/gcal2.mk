@@ -5,7 +5,8 @@ GCAL2_SETTINGS := flow/gcal2/settings.tcl
 
 # The stages of release 1.0 run in a make of their own on the 2.0 sources, folder and settings.
 GCAL2_MAKE = $(MAKE) --no-print-directory BUILD=$(GCAL2) RTL_LIST=rtl2/files.f PLACE_INPUT=spares \
-	SETTINGS="flow/settings.tcl $(GCAL2_SETTINGS)" GCAL_LEVEL_SETTINGS=$(GCAL2_SETTINGS)
+	SETTINGS="flow/settings.tcl $(GCAL2_SETTINGS)" GCAL_LEVEL_SETTINGS=$(GCAL2_SETTINGS) \
+	LEVEL_SDC=constraints/gcal2_flow.sdc BACKEND_SDC="constraints/gcal_flow.sdc constraints/gcal_func.sdc constraints/gcal2_flow.sdc"
 
 GCAL2_STAGES := synth floorplan pdn scan place image equivalence cts grt drt eco finish gds views clock-report \
 	check-route check-liberty equivalence-final route-image

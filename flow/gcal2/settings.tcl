@@ -4,6 +4,9 @@
 # Release 2.0 replaces release 1.2 in the chip, so it keeps that outline and with it every pin.
 set floorplan(rows) 622
 
+# layout constraints
+set synth(sdc) constraints/gcal2_flow.sdc
+
 # scan
 # Each chain takes its column's flops gate by gate, so that a scan input needs hold buffers only where its chain
 # moves to another gate's branch of the tree.
