@@ -146,13 +146,38 @@ check-function: eco1-sources eco2-sources
 	$(SIGNOFF_RUN) signoff/gcal2.toml --only lock,design,bench,coverage,mutants --out build/signoff/gcal2.function
 	$(SIGNOFF_RUN) signoff/gcal_pair.toml --only lock,design,bench --out build/signoff/gcal_pair.function
 
-check: check-model check-function place check-floorplan equivalence early finish check-route equivalence-final \
-	clock-report gds views reset-x scan-shift eco1-early eco1-route eco1-check-floorplan eco1 eco1-check-route \
-	eco1-equivalence eco1-reset-x eco1-scan-shift eco1-check-spares eco2-layout eco2 eco2-check-route eco2-equivalence \
-	eco2-reset-x eco2-scan-shift eco2-check-spares gcal2-place gcal2-check-floorplan gcal2-equivalence gcal2-early \
-	gcal2-finish gcal2-check-route gcal2-equivalence-final gcal2-equivalence-1.2 gcal2-clock-report pair-early pair-layout \
-	pair-check-seam
+# The checks run in three lanes side by side: the function checks, release 1.0 with its two ECOs, and
+# release 2.0 with the pair. Each lane is a make of its own that takes its steps one after another, and the
+# lanes share no files but the ECO sources, which are made before them. Each lane writes its own log, which is
+# shown when the lane ends; the first lane to fail stops the check once the others have ended.
+CHECK_LANE_FUNCTION := check-function
+CHECK_LANE_1_0 := place check-floorplan equivalence early finish check-route equivalence-final clock-report gds views \
+	reset-x scan-shift eco1-early eco1-route eco1-check-floorplan eco1 eco1-check-route eco1-equivalence eco1-reset-x \
+	eco1-scan-shift eco1-check-spares eco2-layout eco2 eco2-check-route eco2-equivalence eco2-reset-x eco2-scan-shift \
+	eco2-check-spares
+CHECK_LANE_2_0 := gcal2-place gcal2-check-floorplan gcal2-equivalence gcal2-early gcal2-finish gcal2-check-route \
+	gcal2-equivalence-final gcal2-equivalence-1.2 gcal2-clock-report pair-early pair-layout pair-check-seam
+CHECK_LANES := function 1.0 2.0
+CHECK_LOGS := build/check
+
+.PHONY: check-lanes $(addprefix check-lane-,$(CHECK_LANES))
+check: check-model eco1-sources eco2-sources
+	@rm -rf $(CHECK_LOGS) && mkdir -p $(CHECK_LOGS)
+	@$(MAKE) --no-print-directory -j3 -k check-lanes; status=$$?; \
+		for lane in $(CHECK_LANES); do \
+			echo "check: lane $$lane"; cat $(CHECK_LOGS)/$$lane.log; \
+		done; \
+		echo "check: lanes"; cat $(CHECK_LOGS)/lanes.txt; exit $$status
 	@echo "check: every step passed"
+
+check-lanes: $(addprefix check-lane-,$(CHECK_LANES))
+
+$(addprefix check-lane-,$(CHECK_LANES)):
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j1 $(CHECK_LANE_$(subst .,_,$(@:check-lane-%=%))) > $(CHECK_LOGS)/$(@:check-lane-%=%).log 2>&1; \
+	status=$$?; \
+	echo "$(@:check-lane-%=%): exit $$status after $$(( $$(date +%s) - start )) s" >> $(CHECK_LOGS)/lanes.txt; \
+	exit $$status
 
 # full sign-off of every configuration and the project's own checks
 # It rebuilds what changed, release 1.0, its two ECOs, release 2.0 and the pair on release 2.0's views, runs
