@@ -150,7 +150,7 @@ check-function: eco1-sources eco2-sources
 # release 2.0 with the pair. Each lane is a make of its own that takes its steps one after another, and the
 # lanes share no files but the ECO sources, which are made before them. Each lane writes its own log, which is
 # shown when the lane ends; the first lane to fail stops the check once the others have ended.
-CHECK_LANE_FUNCTION := check-function
+CHECK_LANE_function := check-function
 CHECK_LANE_1_0 := place check-floorplan equivalence early finish check-route equivalence-final clock-report gds views \
 	reset-x scan-shift eco1-early eco1-route eco1-check-floorplan eco1 eco1-check-route eco1-equivalence eco1-reset-x \
 	eco1-scan-shift eco1-check-spares eco2-layout eco2 eco2-check-route eco2-equivalence eco2-reset-x eco2-scan-shift \
@@ -173,6 +173,7 @@ check: check-model eco1-sources eco2-sources
 check-lanes: $(addprefix check-lane-,$(CHECK_LANES))
 
 $(addprefix check-lane-,$(CHECK_LANES)):
+	@test -n "$(CHECK_LANE_$(subst .,_,$(@:check-lane-%=%)))" || { echo "check: lane $(@:check-lane-%=%) has no steps"; exit 1; }
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -j1 $(CHECK_LANE_$(subst .,_,$(@:check-lane-%=%))) > $(CHECK_LOGS)/$(@:check-lane-%=%).log 2>&1; \
 	status=$$?; \

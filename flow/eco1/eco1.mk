@@ -16,8 +16,8 @@ ECO1_START := $(BUILD)/eco.odb
 # when a patch or a copied file changes.
 $(ECO1)/src.stamp: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(ECO1_PATCHES) && find $(ECO1_TREES) -type f | LC_ALL=C sort | xargs sha256sum; } | sha256sum > $@.$$$$.new
-	@if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; echo "stamp: eco1 src.stamp changed"; fi
+	@{ sha256sum $(ECO1_PATCHES) && find $(ECO1_TREES) -type f | LC_ALL=C sort | xargs sha256sum; } | sha256sum > $@.$$$$.new; \
+		if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; echo "stamp: eco1 src.stamp changed"; fi
 
 $(ECO1_SRC)/rtl/files.f: $(ECO1)/src.stamp
 	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)

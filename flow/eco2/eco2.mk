@@ -12,8 +12,8 @@ ECO2_TREES := rtl tb tests
 # in name order. The copy is made again only when a patch or a copied file changes.
 $(ECO2)/src.stamp: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(ECO2_PATCHES) && find $(ECO2_TREES) -type f | LC_ALL=C sort | xargs sha256sum; } | sha256sum > $@.$$$$.new
-	@if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; echo "stamp: eco2 src.stamp changed"; fi
+	@{ sha256sum $(ECO2_PATCHES) && find $(ECO2_TREES) -type f | LC_ALL=C sort | xargs sha256sum; } | sha256sum > $@.$$$$.new; \
+		if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; echo "stamp: eco2 src.stamp changed"; fi
 
 $(ECO2_SRC)/rtl/files.f: $(ECO2)/src.stamp
 	rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC)
