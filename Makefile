@@ -33,7 +33,7 @@ endef
 # synthesis
 $(BUILD)/synth.stamp: FORCE
 	@test -f $(RTL_LIST) || { echo "synth: $(RTL_LIST) is missing"; exit 1; }
-	$(call stamp,$(RTL_LIST) $(RTL) tools/synth.tcl constraints/gcal_flow.sdc constraints/gcal_func.sdc,design synth)
+	$(call stamp,$(RTL_LIST) $(RTL) tools/synth.tcl constraints/gcal_flow.sdc constraints/gcal_func.sdc $(LEVEL_SDC),design synth)
 
 $(BUILD)/synth/$(TOP).v: $(BUILD)/synth.stamp
 	rm -rf $(BUILD)/synth && mkdir -p $(BUILD)/synth

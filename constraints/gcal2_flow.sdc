@@ -3,8 +3,8 @@
 
 # keep stream slack for the pair
 # The stream port delays are 40 ps above the specification's here. With release 1.0's 20 ps, release 2.0's
-# stream outputs came out 15 ps short in the pair's flat timing at the slow corner, where the pair's port
-# buffers and the skew between the copies' clock pins take more than 20 ps.
+# stream ports came out 10 to 16 ps short in the pair's flat timing at the slow corner, where the pair's input
+# buffer alone takes 22.6 ps.
 set stream_margin 40
 
 # functional constraints with free test controls, as for release 1.0

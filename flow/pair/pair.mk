@@ -1,8 +1,8 @@
 # Placid-GCAL pair layout
 
 PAIR_OUT := build/gcal_pair
-PAIR_VIEWS ?= build/gcal2/views
-PAIR_VIEW_FILES := $(addprefix $(PAIR_VIEWS)/,gcal.lef gcal.gds gcal.v gcal_ss.lib gcal_tt.lib gcal_ff.lib)
+PAIR_VIEWS ?= $(GCAL2)/views
+PAIR_VIEW_FILES = $(addprefix $(PAIR_VIEWS)/,gcal.lef gcal.gds gcal.v gcal_ss.lib gcal_tt.lib gcal_ff.lib)
 PAIR_COMMON := flow/pair/common.tcl flow/port_buffers.tcl flow/pair/settings.tcl constraints/gcal_pair_func.sdc
 PYTHON_EXE ?= python3
 
@@ -29,13 +29,12 @@ endef
 
 # The default views are release 2.0's, which its own make builds: the pair asks that make for them first, so
 # that the pair can be built on a fresh folder without the sign-off target.
-ifeq ($(PAIR_VIEWS),build/gcal2/views)
-PAIR_VIEW_MAKE := gcal2-views gcal2-gds
-else
-PAIR_VIEW_MAKE := $(PAIR_VIEWS)/gcal.lef $(PAIR_VIEWS)/gcal.gds
-endif
+.PHONY: pair-copy-views
+pair-copy-views:
+	@if [ "$(PAIR_VIEWS)" = "$(GCAL2)/views" ]; then $(GCAL2_MAKE) views gds; \
+	else test -f $(PAIR_VIEWS)/gcal.lef && test -f $(PAIR_VIEWS)/gcal.gds; fi
 
-$(PAIR_OUT)/views.stamp: FORCE $(PAIR_VIEW_MAKE)
+$(PAIR_OUT)/views.stamp: FORCE pair-copy-views
 	$(call pair_stamp,$(PAIR_VIEW_FILES))
 
 $(PAIR_OUT)/floorplan.stamp: FORCE $(PAIR_OUT)/synth/gcal_pair.v $(PAIR_OUT)/views.stamp
@@ -50,27 +49,27 @@ $(PAIR_OUT)/pdn.stamp: FORCE $(PAIR_OUT)/floorplan.odb
 $(PAIR_OUT)/pdn.odb: $(PAIR_OUT)/pdn.stamp
 	$(call pair_stage,pdn)
 
-$(PAIR_OUT)/place.stamp: FORCE $(PAIR_OUT)/pdn.odb
-	$(call pair_stamp,$(PAIR_OUT)/pdn.odb flow/pair/place.tcl $(PAIR_COMMON))
+$(PAIR_OUT)/place.stamp: FORCE $(PAIR_OUT)/pdn.odb $(PAIR_OUT)/views.stamp
+	$(call pair_stamp,$(PAIR_OUT)/pdn.odb $(PAIR_OUT)/views.stamp flow/pair/place.tcl $(PAIR_COMMON))
 
 $(PAIR_OUT)/place.odb: $(PAIR_OUT)/place.stamp
 	$(call pair_stage,place)
 
-$(PAIR_OUT)/cts.stamp: FORCE $(PAIR_OUT)/place.odb
-	$(call pair_stamp,$(PAIR_OUT)/place.odb flow/pair/cts.tcl tools/pair_hooks.tcl $(PAIR_COMMON))
+$(PAIR_OUT)/cts.stamp: FORCE $(PAIR_OUT)/place.odb $(PAIR_OUT)/views.stamp
+	$(call pair_stamp,$(PAIR_OUT)/place.odb $(PAIR_OUT)/views.stamp flow/pair/cts.tcl tools/pair_hooks.tcl $(PAIR_COMMON))
 
 $(PAIR_OUT)/cts.odb: $(PAIR_OUT)/cts.stamp
 	$(call pair_stage,cts)
 
-$(PAIR_OUT)/route.stamp: FORCE $(PAIR_OUT)/cts.odb
-	$(call pair_stamp,$(PAIR_OUT)/cts.odb flow/pair/route.tcl tools/pair_hooks.tcl $(PAIR_COMMON))
+$(PAIR_OUT)/route.stamp: FORCE $(PAIR_OUT)/cts.odb $(PAIR_OUT)/views.stamp
+	$(call pair_stamp,$(PAIR_OUT)/cts.odb $(PAIR_OUT)/views.stamp flow/pair/route.tcl tools/pair_hooks.tcl $(PAIR_COMMON))
 
 $(PAIR_OUT)/route.odb: $(PAIR_OUT)/route.stamp
 	$(call pair_stage,route)
 
 # fill, checks, final database and DEF, netlist, parasitics of each corner
-$(PAIR_OUT)/finish.stamp: FORCE $(PAIR_OUT)/route.odb
-	$(call pair_stamp,$(PAIR_OUT)/route.odb flow/pair/finish.tcl tools/pair_hooks.tcl $(PAIR_COMMON))
+$(PAIR_OUT)/finish.stamp: FORCE $(PAIR_OUT)/route.odb $(PAIR_OUT)/views.stamp
+	$(call pair_stamp,$(PAIR_OUT)/route.odb $(PAIR_OUT)/views.stamp flow/pair/finish.tcl tools/pair_hooks.tcl $(PAIR_COMMON))
 
 $(PAIR_OUT)/final.odb: $(PAIR_OUT)/finish.stamp
 	$(call pair_stage,finish)
