@@ -444,7 +444,10 @@ Release 2.0 review
 
 The clock gating of release 2.0 was reviewed like the plan, from the requirements, the plan and the change
 alone, on the RTL of the change and its first full layout. ER3-1 to ER3-6 are its faults; ER3-7 to ER3-9 come
-from a reading of release 1.2 before the change, and ER3-10 from a CI run during it.
+from a reading of release 1.2 before the change, and ER3-10 from a CI run during it. ER3-11 and ER3-12 come
+from the CI run and the pair's flat timing after ``release22``, and ER3-13 to ER3-19 from a review of the
+change that answered them (the order of the chains, release 2.0's layout constraints and the lanes of
+``make check``), given the requirements, the plan and that change alone.
 
 .. list-table::
    :header-rows: 1
@@ -527,6 +530,58 @@ from a reading of release 1.2 before the change, and ER3-10 from a CI run during
        over every value of the term's signals; its four attempts give 1.2's released map again
      - ``flow/eco2/test_spares_map.py`` in ``make check``; ``eco2-equivalence`` in ``release22``
        (``runs/eco2.rst``)
+   * - ER3-11
+     - The CI run of commit 7a96272 stopped after 49 minutes at the pair's layout, because no rule outside
+       the sign-off target built release 2.0's views (high)
+     - The pair asks release 2.0's make for its views and GDS
+     - Lane 2.0 of ``make check`` on a fresh folder (``release.rst``, CI)
+   * - ER3-12
+     - The pair's flat timing missed at SS by 18.2 ps on ``scan_out[22]`` and ``scan_out[5]``: the chains
+       took their gates south to north and ended 140 um from their pins, and the pair's tree adds about
+       100 ps of insertion before the copies' (high)
+     - The chains take their gates north to south, and release 2.0 lays out with the stream ports 40 ps and
+       the scan outputs 150 ps inside their budgets (``gcal2.rst``, "Chains that end at the south edge")
+     - ``pair-flat-timing`` in ``release23``
+   * - ER3-13
+     - The function lane of ``make check`` looked up its steps under a name of another case, ran the
+       default goal and exited 0, so the check would pass without lock, bench, coverage or mutants (high)
+     - The name is corrected, and a lane without steps fails
+     - The lane log lists the five function runs; ``make check-lane-function CHECK_LANE_function=`` fails
+       with "has no steps"
+   * - ER3-14
+     - The ECO source stamps named their scratch file by the shell's process number on two recipe lines,
+       each in its own shell, so the stamp was never kept and the patched sources were copied again on
+       every make (high)
+     - Both commands run in one shell
+     - A second ``make eco1-sources`` copies nothing
+   * - ER3-15
+     - The pair's view dependency named two targets that each started a release-2.0 make in
+       ``build/gcal2``, so ``make -j`` could synthesize twice in one folder at once (medium)
+     - One target starts one make for the views and the GDS
+     - None beyond the lanes, which run each make with one job
+   * - ER3-16
+     - Release 2.0's synthesis reads its own flow constraints through the level settings, but its stamp
+       hashed only release 1.0's, so a change of margin would have laid out an old netlist (medium)
+     - Synthesis, floorplan and place stamps hash a level's own constraints (``LEVEL_SDC``)
+     - None
+   * - ER3-17
+     - The pair's place, clock tree, route and finish stamps did not hash the copy's views, so a new copy
+       layout with the same outline left them in place; the flat figures of ``gcal2l`` to ``gcal2o`` were
+       taken on a pair placed for ``gcal2i``'s views (low)
+     - Those stamps hash the view stamp. Rebuilt on ``gcal2o``'s views, the pair's flat setup is +20.5,
+       +77.2 and +129.2 ps at SS, TT and FF
+     - ``pair-flat-timing`` in ``release23``
+   * - ER3-18
+     - The 150 ps scan-output margin covers the pair's tree only. A chip that bounds the scan outputs in
+       func mode as the pair does needs its insertion before a copy to stay under about 230 ps (medium)
+     - None in the macro. The integration notes tell a chip team to time the scan outputs in func mode
+       against its own insertion or to give them the shift mode's budget
+     - None
+   * - ER3-19
+     - The reason given for the 40 ps stream margin named stream outputs 15 ps short, while the reversed
+       chains alone missed by 10.1 ps on a stream input (low)
+     - The reason in ``constraints/gcal2_flow.sdc`` gives the runs' figures
+     - None, a documentation fault
 
 The review also worked these cases, which held: every gate's enable against 1.2's load condition, reset
 cycles, the first cycle after reset and kept priorities included (``gcal2-equivalence-1.2``), the reset of

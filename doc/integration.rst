@@ -5,15 +5,15 @@ Integrating gcal
 each copy abutting the next with its east edge on the next copy's west edge. This note gives what you need to
 place, power, clock, time, test and reset the copies of release 2.0. The ports and their behaviour are
 specified in the *Placid-GCAL interface*. Unless a figure names another run, it comes from the run
-``release22``, in which ``make signoff`` rebuilt releases 1.0, 1.1, 1.2 and 2.0 and the pair from a clean
-checkout of commit e4f8be5 (``runs/release.rst``).
+``release23``, in which ``make signoff`` rebuilt releases 1.0, 1.1, 1.2 and 2.0 and the pair from a clean
+checkout of commit 566c5f1 (``runs/release.rst``).
 
 Release 2.0 is a drop-in replacement for release 1.2. It has 1.2's function, register map and ``ID``
 (0x47434C03), so your software sees no difference, and it keeps 1.2's outline, ports, pin shapes and pin
 order, the streams at their matched offsets and the M6 straps where your grid expects them; the sign-off's
 frozen check holds the ports, pins, pin order and outline against 1.2's routed layout. Inside, it is a new
 RTL revision laid out anew: each SRAM's clock runs only in its access cycles, and every register group that
-holds most of the time is behind a clock gate of its own, which takes a copy from 147.3 mW to 68.8 mW at
+holds most of the time is behind a clock gate of its own, which takes a copy from 147.3 mW to 70.1 mW at
 TT on the sign-off workload.
 
 Release 1.1 is release 1.0 with the LIMIT event added by an ECO on the routed 1.0 layout: no cell of 1.0
@@ -83,7 +83,7 @@ pair's finish stage does, so that extraction annotates it.
    :width: 480
    :alt: a 24 x 12 um window on the seam, with two M6 strap pairs and the stream pins crossing it
 
-The pictures show the routed pair of ``release22`` (release 2.0 copies) without the grid above M6, and a
+The pictures show the routed pair of ``release23`` (release 2.0 copies) without the grid above M6, and a
 window 24 um wide and 12 um high on its seam, where two M6 strap pairs and the stream pins on every second
 track cross from one copy to the next (``make pair-image``).
 
@@ -100,9 +100,9 @@ first), 32 of each, 0.288 um wide and 0.096 um apart. Cross them with M7 and dro
 pair. Space the V6 cuts at 78 nm and the V8 cuts at 114 nm, since the default arrays break the kit's cut
 spacing.
 
-A copy of release 2.0 takes 68.8 mW at TT with the sign-off workload's activity, sixteen copies
-1,101 mW; release 1.2 took 147.3 mW a copy, 2,357 mW for sixteen. Of a copy's power, 56.8 mW is in the
-standard cells and 12.0 mW in the 20 SRAMs. Each SRAM is clocked through a gate of its own whose enable is
+A copy of release 2.0 takes 70.1 mW at TT with the sign-off workload's activity, sixteen copies
+1,122 mW; release 1.2 took 147.3 mW a copy, 2,357 mW for sixteen. Of a copy's power, 58.2 mW is in the
+standard cells and 11.9 mW in the 20 SRAMs. Each SRAM is clocked through a gate of its own whose enable is
 its ``ce``, so it sees a clock edge only in the cycles in which it is read or written, 10.1 to 26.6% of the
 workload's cycles, and its Liberty view charges clock energy only on those edges. By the specification's
 count of 3 mW while accessed and 0.2 mW idle the 20 SRAMs take 11.1 mW. The workload solves seven channels
@@ -111,10 +111,10 @@ cycles for each channel, against about 13,900 in the workload. ``runs/power.rst`
 unit and by SRAM.
 
 The specification's static drop of 2% is shared: 0.6% inside the block and 1.4% for your grid. Inside the
-block the drop is 0.32% on VDD and 0.33% on VSS at 68.8 mW (release 1.2: 0.38% and 0.46% at
+block the drop is 0.28% on VDD and 0.45% on VSS at 70.1 mW (release 1.2: 0.38% and 0.46% at
 147.3 mW). The pair's grid is an example that meets your share: M7 straps 0.544 um wide every 3.24 um, M8
 0.96 um wide over each pair of the block's straps, and M9 0.96 um wide every 3.24 um, every M9 strap a supply
-pin. With both copies at 68.8 mW it drops 0.20% on VDD and 0.21% on VSS. Your bumps and their
+pin. With both copies at 70.1 mW it drops 0.20% on VDD and 0.21% on VSS. Your bumps and their
 spacing add to that figure, which is not included here. All these figures are estimates, because the SRAM
 views are typical only.
 
@@ -133,61 +133,70 @@ block's clock pins with that latency in mind.
      - mean arrival at the registers
      - skew
    * - SS
-     - 298.6 ps
-     - 264.1 ps
-     - 50.3 ps
+     - 291.5 ps
+     - 272.4 ps
+     - 29.7 ps
    * - TT
-     - 222.9 ps
-     - 193.8 ps
-     - 40.7 ps
+     - 219.3 ps
+     - 200.2 ps
+     - 28.8 ps
    * - FF
-     - 185.5 ps
-     - 154.2 ps
-     - 42.8 ps
+     - 179.0 ps
+     - 159.5 ps
+     - 30.5 ps
 
 The specification allows 380 ps of insertion and 60 ps of skew, over all 14,475 sinks of ``core_clk``, the
-SRAM clock pins included. Release 2.0's tree is 9 to 14 ps later than 1.2's (289.6, 212.5 and 171.3 ps) and
-has 6 to 13 ps more skew, because 144 clock gates stand in it; each SRAM's gate stands beside its clock pin,
-and every gate is one level deep. The 275 registers on the stream ports stand within 9.4 ps of the mean
-arrival at SS, so the copies' port timing follows the mean. Balance your tree to the new latency: the
+SRAM clock pins included. Release 2.0's tree is 2 to 8 ps later than 1.2's (289.6, 212.5 and 171.3 ps),
+because 144 clock gates stand in it, and its skew is no larger (44.2, 33.6 and 30.0 ps in 1.2). Each SRAM's
+gate stands beside its clock pin, and every gate is one level deep. The 275 registers on the stream ports
+stand within 9.5 ps of the mean arrival at every corner, so the copies' port timing follows the mean. Balance your tree to the new latency: the
 timing views carry it.
 
 Port timing
 -----------
 
 The stream ports have 400 ps outside the block on each side, counted from the mean clock arrival at the
-block's registers, and the APB ports 5 ns. The layout keeps 20 ps of each stream budget for a top's port
-buffers. With the copies abutted and their clock pins driven by one balanced tree, flat timing of both copies
-gives:
+block's registers, and the APB ports 5 ns. Release 2.0 is laid out with 40 ps of each stream budget kept for
+a top's port buffers and wire (20 ps in releases 1.0 to 1.2). With the copies abutted and their clock pins
+driven by one balanced tree, flat timing of both copies gives:
 
-.. list-table:: Flat timing of ``gcal_pair`` at SS (``make pair-flat-timing``)
+.. list-table:: Flat timing of ``gcal_pair`` (``make pair-flat-timing``)
    :header-rows: 1
 
    * - check
-     - slack
+     - SS
+     - TT
+     - FF
    * - setup, whole pair
-     - -18.2 ps, on ``scan_out[22]`` and ``scan_out[5]``
+     - +20.5 ps
+     - +77.2 ps
+     - +129.2 ps
    * - hold, whole pair
-     - +25.4 ps
+     - +27.5 ps
+     - +15.8 ps
+     - +8.7 ps
    * - setup across the seam
-     - +231.0 ps
+     - +278.2 ps
+     - +384.6 ps
+     - +439.0 ps
    * - hold across the seam
-     - +171.4 ps
+     - +148.1 ps
+     - +115.2 ps
+     - +94.7 ps
 
-The pair's func-mode constraints bound each scan output by one core period from the clock edge, the copies'
-clock insertion counted, and the last flops of chain 5 of each copy reach their pins 18.2 ps late, because
-release 2.0 orders its chains by clock gate and those chains now end farther from the south edge. In shift
-mode the scan outputs have 5 ns. If your top constrains the scan outputs in func mode, relax that bound or
-take it as a multicycle; the miss is listed in ``signoff/pending``. TT and FF were not run after this miss
-in ``release22``; with the release-2.0 copies of run ``release21``, whose chains ran by place, flat timing
-passed at all three corners with +8.0 ps of hold at FF.
+The scan outputs carry no data in func mode, and the specification gives them no budget there. The pair's
+func-mode constraints bound each by one core period from the clock edge with the clock insertion counted, the
+pair's own tree included, and release 2.0 is laid out with its scan outputs 150 ps inside that period, so the
+pair's scan outputs have about 100 ps to spare at SS. If your tree adds more than about 230 ps before a
+copy's clock pin, time the scan outputs in func mode against your own insertion or give them the shift
+mode's budget of 5 ns.
 
 A top whose registers all lie inside the copies has no register of its own to count port budgets from. The
 sign-off command then counts them from the clock's source edge, and the copies' arcs, which carry their own
 insertion, miss by about 370 ps of setup and 300 ps of hold at SS. Time such a top flat
 instead, with both copies' netlists and each copy's parasitics read by instance path, as ``make
 pair-flat-timing`` does. That counts from the registers' own arrival. Keep the copies' clock pins, ``apb_clk``
-too, within a few picoseconds of each other, since hold inside the block has 6.6 ps to spare at FF.
+too, within a few picoseconds of each other, since hold inside the block has 8.0 ps to spare at FF.
 
 Test
 ----
@@ -252,8 +261,8 @@ pins included. The cells have two to six times the drive of release 1.1's, so th
 across a unit. The groups stand at the control logic of each unit, at the centres of the unit's flops: four
 at the register file, four at the sequencer, two each at the load port, the result chain, the update unit, the
 broadcast and the visibility buffer, one at each lane, and eight on a row across the logic band. A
-register-file flop is a median 4.6 um and at most 11.1 um from the nearest group (``make gcal2-spare-reach``), against 21.9 and 33.7 um in
-release 1.2. The spare cells are dont_touch and on no scan chain, and release 2.0 uses none of them.
+register-file flop is a median 5.0 um and at most 18.8 um from the nearest group (``make gcal2-spare-reach``),
+against 21.9 and 33.7 um in release 1.2. The spare cells are dont_touch and on no scan chain, and release 2.0 uses none of them.
 
 *Spare cells of release 2.0* in this folder lists every spare cell with its name, cell, place, orientation,
 group, state (free, used or tie) and, for a used one, the net it drives. It is generated from the routed
@@ -285,8 +294,8 @@ Known limits
   drawn over all seeds.
 * The pair's port budgets stay open in sign-off, for the reason given under port timing; flat timing stands
   in.
-* Hold at FF has 6.6 ps to spare in the block of release 2.0 (3.7 ps in releases 1.1 and 1.2).
-* Release 2.0 has 5,799 hold buffers, 0.97 mW a copy (``runs/power.rst``).
+* Hold at FF has 8.0 ps to spare in the block of release 2.0 (3.7 ps in releases 1.1 and 1.2).
+* Release 2.0 has 5,395 hold buffers, 1.03 mW a copy (``runs/power.rst``).
 * The equivalence of release 2.0 against release 1.2 leaves the 20 SRAM clock gates out, because SRAMs are
   compared at their pins; the bench and the plan's rule that every reader takes ``rdata`` only after its own
   read stand in for them (``runs/release.rst``).

@@ -158,6 +158,108 @@ layout of release 2.0.
      - +25.4 / +7.4
      - 298.6 / 50.3
 
+Chains that end at the south edge
+---------------------------------
+
+In ``release22`` the pair's flat timing missed at SS by 18.2 ps on ``scan_out[22]`` and ``scan_out[5]``, the
+ends of chain 5 of each copy. The func mode bounds every scan output to one core period with the clock
+insertion counted, and in the pair the pair's own tree comes before the copy's, about 100 ps at SS (the last
+flop's clock arrived at 397.2 ps). The chains of ``gcal2i`` took their gates from south to north, so chain 5
+ended at ``u_seq.s0_row_ok[2]``, at (127.1, 81.3) um, 140 um of Manhattan distance from its pin at
+(185.7, 0) um, driven by two ``INVx1`` with a 171 ps slew::
+
+    397.2  u_copy1/u_seq.s0_row_ok[2]$_DFF_P_/CLK
+    674.6  u_copy1/rebuffer5268/Y (INVx1_ASAP7_75t_SL)
+    758.9  scan_out[22] (out)
+    -18.2  slack (VIOLATED)
+
+Each change was laid out to the end and the pair rebuilt on it, then timed flat at every corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - gate order and layout constraints
+     - cells
+     - hold buffers
+     - macro setup SS (ps)
+     - macro hold SS / FF (ps)
+     - pair flat setup SS (ps)
+   * - ``gcal2i``
+     - south to north
+     - 87,113
+     - 5,799
+     - +8.2
+     - +25.4 / +7.4
+     - -18.2, ``scan_out[22]``
+   * - ``gcal2j``
+     - every second gate north, the rest back south
+     - 90,886
+     - 9,419
+     - -5.5
+     - +13.1 / +7.9
+     - not built
+   * - ``gcal2k``
+     - south to north, the southernmost gate last
+     - 87,231
+     - 6,241
+     - +2.3
+     - +26.2 / +8.4
+     - -15.5
+   * - ``gcal2l``
+     - north to south
+     - 87,704
+     - 6,109
+     - +6.1
+     - +25.5 / +10.6
+     - -10.1, ``res_in_valid``; scan outputs +24.1
+   * - ``gcal2m``
+     - south to north, scan outputs 150 ps inside the period
+     - 89,408
+     - 8,142
+     - +5.7
+     - +26.3 / +7.9
+     - -15.9, ``vis_out_data[92]``; scan outputs +83.4
+   * - ``gcal2n``
+     - north to south, scan outputs 150 ps inside
+     - 87,915
+     - 6,710
+     - +2.2
+     - +17.2 / +9.0
+     - not built
+   * - ``gcal2o``
+     - north to south, scan outputs 150 ps inside, streams 40 ps
+     - 86,781
+     - 5,395
+     - +15.8
+     - +19.1 / +8.7
+     - +4.6, ``vis_out_data[97]``; scan outputs +102.5
+
+The order of the gates moves the links between gates onto other pairs of branches, and the hold buffers
+followed it from 5,799 to 9,419, so the order was kept close to ``gcal2i``'s and reversed rather than
+interleaved. Taken from north to south, the chains end at the southernmost gate near their pins, and the long
+wire moves to the scan input, which the func mode bounds against the later clock of the first flop. That
+cleared the scan outputs (``gcal2l``) but uncovered the stream ports, 10 to 16 ps short: the layout keeps
+20 ps of stream margin for the pair's port buffers and wire, and in the pair the input buffer alone takes
+22.6 ps at SS on ``res_in_valid``. Release 2.0 therefore lays out under constraints of its own,
+``constraints/gcal2_flow.sdc``: the stream ports 40 ps and the scan outputs 150 ps inside the specification's
+budgets. Sign-off still times the macro against ``constraints/gcal_func.sdc``. ``gcal2o`` is the layout of
+release 2.0 from commit ee84cb3 on; the dev build at that commit and ``release23`` repeated its final DEF line
+for line.
+
+The pair's own stages after its floorplan did not follow new copy views in these runs, since their stamps
+held only the floorplan, whose content the unchanged outline kept. So the flat figures of ``gcal2l`` to
+``gcal2o`` in the table were taken on the pair placed and routed for ``gcal2i``'s views. Those stamps now
+hold the views too (``doc/design_review.rst``, ER3-17). Rebuilt on ``gcal2o``'s views, the pair's flat
+timing gives::
+
+    flat: ss setup WNS 20.5 ps, hold WNS 27.5 ps over the whole pair
+    flat: tt setup WNS 77.2 ps, hold WNS 15.8 ps over the whole pair
+    flat: ff setup WNS 129.2 ps, hold WNS 8.7 ps over the whole pair
+
+Note that the margins hold for the pair's clock tree only. A chip that puts a longer tree before the copies
+must time the scan outputs in func mode against its own insertion, or give them the shift mode's budget.
+
 Equivalence against release 1.2
 -------------------------------
 
@@ -194,5 +296,6 @@ the end of three arrays, which 1.2 has too), so the proof covers that choice alo
 ``test_mode`` or ``scan_en`` at 1, glitches and crossings are not compared. The 2.0 netlist is tied to the
 2.0 RTL by ``gcal2-equivalence-final``.
 
-The utilization at the floorplan is 64.10% of 1.2's core, 1.9 points under the 66% that sized the outline,
+The utilization at the floorplan is 64.02% of 1.2's core in ``release23`` (64.10% in ``gcal2e``), 2.0 points
+under the 66% that sized the outline,
 and the floorplan check prints it as OPEN with its row in ``signoff/pending``.

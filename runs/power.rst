@@ -1,11 +1,11 @@
 Power of releases 1.2 and 2.0
 =============================
 
-Release 2.0 takes 68.8 mW at TT on the sign-off workload, against 147.3 mW for release 1.2, and meets the
+Release 2.0 takes 70.1 mW at TT on the sign-off workload, against 147.3 mW for release 1.2, and meets the
 release's goal of at most 90 mW. Both figures are the sign-off command's, from the func mode at the typical
 corner over the whole workload run (97,140 ``core_clk`` cycles of the locked testbench's ``workload`` test) on
-the routed netlist with extracted parasitics: release 1.2 from run ``release13`` (commit 4fe174f), release 2.0
-from run ``release22`` (``make signoff`` on a clean checkout of commit e4f8be5). Every figure rests on the
+the routed netlist with extracted parasitics, both from run ``release23`` (``make signoff`` on a clean
+checkout of commit 566c5f1), whose rebuild of release 1.2 repeated the 147.3 mW of ``release13``. Every figure rests on the
 SRAMs' typical-only Liberty views and is an estimate.
 
 Where the power went
@@ -14,19 +14,21 @@ Where the power went
 In release 1.2 each SRAM's view charged 1.345 pJ on every clock edge whatever ``ce_in`` did, and every SRAM
 clock ran in every cycle, so the 20 SRAMs took 75.7 mW. In release 2.0 each SRAM is clocked through a gate of
 its own whose enable is its ``ce``, and takes clock energy only in its access cycles, 10.1 to 26.6% of them:
-the 20 SRAMs take 12.0 mW. With the SRAMs gated alone (run ``gcal2a``, ``signoff run --only power``) the
+the 20 SRAMs take 11.9 mW. With the SRAMs gated alone (run ``gcal2a``, ``signoff run --only power``) the
 macro took 84.1 mW, with 72.1 mW in the cells.
 
-The register gates and the chains by gate then brought the cells from 72.1 to 56.8 mW. The flip-flops take
-19.5 mW against 29.8 mW,
+The register gates and the chains by gate then brought the cells from 72.1 to 58.2 mW. The flip-flops take
+19.7 mW against 29.8 mW,
 since 88.7% of the ``core_clk`` sinks (12,839 of 14,475) now sit behind a gate that closes during the
 workload, against the 60.3% behind 1.2's four gates, which stayed open in 88 to 96% of the cycles. The clock
-network takes 6.8 mW against 9.6 mW although it has 914 buffers against 533, because most of them drive
-gated branches. The hold buffers cost 0.97 mW against 1.08 mW (below).
+network takes 6.9 mW against 9.6 mW although it has 886 buffers against 533, because most of them drive
+gated branches. The hold buffers cost 1.03 mW against 1.08 mW (below). The layout of ``release22``, whose
+chains ended far from their scan pins, took 68.8 mW; the layout constraints that keep slack for the pair
+(``runs/gcal2.rst``, "Chains that end at the south edge") cost 1.3 mW of it.
 
 By the requirements' count of 3 mW for an SRAM while accessed and 0.2 mW idle, the SRAMs take 11.1 mW in both
 releases, since the accesses are the same: the sum of the 20 access shares is 2.52. On that count release
-1.2 would take about 82.7 mW and release 2.0 about 67.9 mW. The goal is taken on the sign-off's count, as the
+1.2 would take about 82.7 mW and release 2.0 about 69.3 mW. The goal is taken on the sign-off's count, as the
 release states it and as 1.2's 147.3 mW was.
 
 .. image:: ../doc/images/gcal2_gates.png
@@ -35,7 +37,7 @@ release states it and as 1.2's 147.3 mW was.
 
 The picture marks the 20 SRAM clock gates (red), each beside its SRAM's clock pin, the 124 register clock
 gates (yellow), each at the centre of its registers when it clocks 64 or more, and the 34 spare groups
-(blue), on the routed layout of ``release22`` (``flow/gcal2/image.py``).
+(blue), on the routed layout of ``release23`` (``flow/gcal2/image.py``).
 
 Gating decisions
 ----------------
@@ -48,7 +50,7 @@ cycles. The groups that load on every edge of their clock, such as the lanes' mu
 pipeline (88.5% and 90% of the cycles), the stream and result registers at the ports, and the register
 file's read data and synchronizers, keep their clock. The table "Clock gates" below gives each gate or family
 of gates with the registers behind it and the share of cycles in which it was open, from the activity of the
-gate's output in ``release22``: for example the job queue's entries 1.6%, the word registers at the pin channels
+gate's output in ``release23``: for example the job queue's entries 1.6%, the word registers at the pin channels
 21.7 to 22.5%, the broadcast's word 23.3%, the sequencer's hold registers 1.4%, the load port's tables 0.1%
 and the dividers' remainders 44.2%.
 
@@ -75,18 +77,18 @@ the class of endpoint they serve, with their area and their power from the power
    * - flip-flop D inputs
      - 1,653
      - 0.26
-     - 3,098
-     - 0.58
+     - 3,062
+     - 0.68
    * - SRAM inputs
      - 1,205
      - 0.15
-     - 1,443
-     - 0.19
+     - 1,075
+     - 0.16
    * - all
      - 7,357 (601.7 um2)
      - 1.08
-     - 5,799 (463.5 um2)
-     - 0.97
+     - 5,395 (427.3 um2)
+     - 1.03
 
 Most of the hold buffers of release 1.2 served scan inputs, not the SRAMs' 50 ps of hold. In shift mode every
 clock gate passes the clock, but each gate's branch has its own insertion, and a chain stitched by place alone
@@ -94,8 +96,8 @@ links flops behind different gates: the scan input of a flop whose branch comes 
 then needs delay. In the first layout of 2.0, with 144 gates, such links were 6,435 of 14,700 and carried 9,711
 hold buffers. Release 2.0 therefore stitches each column of the die gate by gate (``runs/gcal2.rst``, "Chains
 by clock gate"), and the links between gates fell to 437. The scan inputs now take 1,258 buffers against
-4,499 in 1.2, and the macro 5,799 against 7,357, with hold met at every corner. The SRAM inputs take 1,443,
-812 of them on the weighted-vector SRAM's write data (804 in 1.2).
+4,499 in 1.2, and the macro 5,395 against 7,357, with hold met at every corner. The SRAM inputs take 1,075,
+570 of them on the weighted-vector SRAM's write data (804 in 1.2).
 
 Clock tree
 ----------
@@ -105,25 +107,25 @@ Clock tree
 
    * - figure
      - release 1.2 (``release13``)
-     - release 2.0 (``release22``)
+     - release 2.0 (``release23``)
    * - insertion / skew at SS (ps)
      - 289.6 / 44.2
-     - 298.6 / 50.3
+     - 291.5 / 29.7
    * - insertion / skew at TT (ps)
      - 212.5 / 33.6
-     - 222.9 / 40.7
+     - 219.3 / 28.8
    * - insertion / skew at FF (ps)
      - 171.3 / 30.0
-     - 185.5 / 42.8
+     - 179.0 / 30.5
    * - clock gates
      - 4
      - 144 (20 SRAM, 124 register)
    * - clock buffers
      - 533
-     - 914
+     - 886
    * - clock network power (mW)
      - 9.6
-     - 6.8
+     - 6.9
 
 The figures are the own clock report's over all 14,475 ``core_clk`` sinks, the SRAM clock pins included, on the
 extracted layout. How the tree of 2.0 was brought within its limits is in ``runs/gcal2.rst``.

@@ -472,10 +472,10 @@ Not run or still open
 * The SRAM views are typical only, so the slack through SRAM arcs, the drops and the power are estimates.
 * No test exercises the free spares or the spare flops.
 
-Release 2.0
-===========
+A release-2.0 candidate: run ``release22``
+==========================================
 
-Release 2.0 is commit e4f8be5. Run ``release22`` cloned it afresh, linked ``build/`` to an empty folder and ran
+Commit e4f8be5 was the first candidate for release 2.0. Run ``release22`` cloned it afresh, linked ``build/`` to an empty folder and ran
 ``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` with an empty ``HOME``. It rebuilt releases 1.0, 1.1 and 1.2,
 laid out release 2.0 from ``rtl2/`` to GDS, built the release-2.0 hand-off folder and the pair on the 2.0
 views, ran the sign-off command on each and then every own check, and ended with::
@@ -539,8 +539,8 @@ the copies' insertion counted. The chains of 2.0 now run gate by gate and these 
 south edge than before. The script stops at the first corner that misses, so TT and FF were not timed. The
 miss is listed in ``signoff/pending`` and is not repaired.
 
-Release 2.0
------------
+The macro
+---------
 
 The sign-off of ``gcal2`` passed every check, frozen and the power goal included::
 
@@ -605,6 +605,181 @@ Not run or still open
   scan outputs.
 * The utilization of 2.0 at the floorplan is 64.10%, listed in ``signoff/pending``.
 * Hold at FF has 6.6 ps to spare in the block, above 1.2's 3.7 ps.
+* DRC ran on a fifth of each die's windows as drawn.
+* The SRAM views are typical only, so the slack through SRAM arcs, the drops and the power are estimates.
+* No test exercises the free spares or the spare flops.
+
+Release 2.0
+===========
+
+Release 2.0 is commit 566c5f1. Run ``release23`` cloned it afresh, linked ``build/`` to an empty folder and ran
+``make signoff THREADS=10 SIGNOFF_FLAGS=--record`` with an empty ``HOME``. It rebuilt releases 1.0, 1.1 and 1.2,
+laid out release 2.0 from ``rtl2/`` to GDS, built the release-2.0 hand-off folder and the pair on the 2.0
+views, ran the sign-off command on each and then every own check, and ended with::
+
+    signoff: summary
+    gcal: SIGNOFF PASS gcal: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    gcal_eco1: SIGNOFF PASS gcal_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    gcal_eco2: SIGNOFF PASS gcal_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    gcal2: SIGNOFF PASS gcal2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    gcal_pair: SIGNOFF OPEN gcal_pair (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt, goals, faults, record
+    check-route: PASS
+    check-floorplan: PASS
+    check-liberty: PASS
+    clock-report: PASS
+    equivalence-final: PASS
+    reset-x: PASS
+    scan-shift: PASS
+    eco1-check-route: PASS
+    eco1-check-floorplan: PASS
+    eco1-check-liberty: PASS
+    eco1-clock-report: PASS
+    eco1-equivalence: PASS
+    eco1-reset-x: PASS
+    eco1-scan-shift: PASS
+    eco1-check-spares: PASS
+    eco2-check-route: PASS
+    eco2-check-liberty: PASS
+    eco2-clock-report: PASS
+    eco2-equivalence: PASS
+    eco2-reset-x: PASS
+    eco2-scan-shift: PASS
+    eco2-check-spares: PASS
+    gcal2-check-route: PASS
+    gcal2-check-floorplan: PASS
+    gcal2-check-liberty: PASS
+    gcal2-clock-report: PASS
+    gcal2-equivalence-final: PASS
+    gcal2-equivalence-1.2: PASS
+    gcal2-reset-x: PASS
+    gcal2-scan-shift: PASS
+    gcal2-check-spares: PASS
+    pair-flat-timing: PASS
+    pair-check-seam: PASS
+    signoff: every sign-off verdict and own check as required
+
+The whole make took 2 hours 24 minutes (8,640 s). For about an hour of it the machine also ran a sign-off of
+the same layout in the working build and the release run below, so the make alone would take less.
+
+Releases 1.0, 1.1 and 1.2 rebuilt unchanged: the routed netlist, the LEF, the SS parasitics and the SS
+Liberty view of each have the SHA-256 sums that their hand-off manifests above give. Release 2.0's final DEF
+equals that of the layout ``gcal2o`` of ``runs/gcal2.rst`` line for line but for the header.
+
+What changed since ``release22``
+--------------------------------
+
+The pair's flat timing of ``release22`` missed at SS on two scan outputs. Release 2.0 now takes the clock
+gates of each chain from north to south, so that every chain ends near its scan output, and lays out under
+constraints of its own that keep 40 ps at the stream ports and 150 ps at the scan outputs for the pair
+(``gcal2.rst``, "Chains that end at the south edge"). The CI run after ``release22`` stopped at the pair's
+layout, which had no rule for release 2.0's views outside the sign-off target, and a review of these changes
+found faults in the stamps and in the new lanes of ``make check``, all fixed before this run
+(``doc/design_review.rst``, ER3-11 to ER3-19).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``release22``
+     - ``release23``
+   * - routed cells
+     - 87,113
+     - 86,781
+   * - hold buffers
+     - 5,799
+     - 5,395
+   * - SLVT share
+     - 7.4%
+     - 9.5%
+   * - sign-off setup at SS, hold at FF (ps)
+     - +17.4 / +6.6
+     - +25.3 / +8.0
+   * - power at TT (mW)
+     - 68.8
+     - 70.1
+   * - static drop VDD / VSS
+     - 0.32% / 0.33%
+     - 0.28% / 0.45%
+   * - insertion / skew at SS (ps)
+     - 298.6 / 50.3
+     - 291.5 / 29.7
+   * - pair flat setup at SS / TT / FF (ps)
+     - -18.2 / not run / not run
+     - +20.5 / +77.2 / +129.2
+
+The macro
+---------
+
+The sign-off of ``gcal2`` passed every check, frozen and the power goal included::
+
+    PASS  equiv        6 of 6 items passed, 233 s
+    PASS  frozen       9 of 9 items passed, 336 s
+    PASS  slack        42 of 42 items passed, 456 s
+    PASS  power        4 of 4 items passed, 1062 s
+    figures: bench_iteration_cycles=1052 bench_channel_overhead_cycles=164 bench_x_alone_iteration_cycles=1048 synth_cells=75874 die_area_um2=57868 core_area_um2=56770 cell_area_um2=13470 wire_length_um=7.2494e+05 power_mw=70.109 period_ns=0.7407 setup_slack_ns=0.025345 hold_slack_ns=0.008001 timed_endpoints=64394 exceptions=24 excepted_endpoints=412 max_delays_ns=0.7407 solve_128_cycles=1.3482e+05
+    SIGNOFF PASS gcal2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``signoff run signoff/gcal2.toml --release`` on the same build (six jobs, 38 minutes, beside the pair's
+sign-off, the make's own checks and, for its last eight minutes, a CI run) ended in the same way, with the
+record check comparing the figures just written::
+
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS gcal2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Power at TT on the workload is 70.1 mW, 11.9 mW of it in the SRAMs at their Liberty views, against 147.3 mW
+for release 1.2 (``power.rst``). The static drop is 0.28% on VDD and 0.45% on VSS. The own clock report gives
+291.5, 219.3 and 179.0 ps of insertion and 29.7, 28.8 and 30.5 ps of skew at SS, TT and FF over 14,475
+``core_clk`` sinks, the SRAM clock pins included. The Liberty views agree with the macro's own extracted
+timing within 2.19%, 1.13% and 0.74% at SS, TT and FF (``make gcal2-check-liberty``). At the floorplan the
+cells and SRAMs take 64.02% of the core, listed in ``signoff/pending``.
+
+The pair
+--------
+
+The pair, built on the 2.0 views, passed every sign-off check but its port budgets, the open item of
+``signoff/pending``: -342.4 ps setup and -314.0 ps hold at SS. It drew 141.0 mW (each copy at the macro's
+70.1 mW) and dropped 0.20% on VDD and 0.21% on VSS in its grid. The seam check passed (64 of 64 straps, 275
+of 275 stream outputs meet their twins). Flat timing of both copies passed at every corner::
+
+    flat: ss setup WNS 20.5 ps, hold WNS 27.5 ps over the whole pair
+    flat: ss setup through the seam, slack 278.2 ps
+    flat: ss hold through the seam, slack 148.1 ps
+    flat: tt setup WNS 77.2 ps, hold WNS 15.8 ps over the whole pair
+    flat: ff setup WNS 129.2 ps, hold WNS 8.7 ps over the whole pair
+
+Hand-off views of release 2.0
+-----------------------------
+
+``make handoff`` wrote ``build/gcal2/handoff`` with this manifest::
+
+    # gcal release 2.0 hand-off views, written by make
+    # commit 566c5f1c17c5aade78c5a1bf3fe50087a7c88ff2
+    # file, bytes, SHA-256
+    gcal.gds 151674308 b78e3a4f6515f326434ceed4de4f889d048d0f3c060c7732cdfa413c7ebe48bd
+    gcal.lef 114533 6e6e3f572789ce02e8d0be2654b24be800a60d031899ed64f05b725cfcccf347
+    gcal.v 10873035 ebbf0a3487cfb3c18a83061eb5c31b5e63aba040303b3bc8228b7ef56b09ae21
+    gcal_ff.lib 1752615 f5ee6e26ee0ed4f9bc1cd8f0453bc690cb14d76e3f9fa5793e54757409516cbf
+    gcal_ff.spef 116165909 2e7f8117f2bd4ba7a21f74cb4053c30e9e9cc0347e58d77b97f22204189adde9
+    gcal_func.sdc 300578 cef7f8e3340d2f4ba3e78f981bd63471ed766bbdf691e05d5479d3adea48c97a
+    gcal_shift.sdc 310426 c938afb17f89d220a73d76830054056d4e76e923e1b4112e8cb70eee3618361e
+    gcal_ss.lib 1801145 6d01ad036009d39de3e4feb6077cb5645dc6496e2b1047421827a2e797fbff1c
+    gcal_ss.spef 116165909 2e7f8117f2bd4ba7a21f74cb4053c30e9e9cc0347e58d77b97f22204189adde9
+    gcal_tt.lib 1769468 7a236eefadf7466378a79d5bd1e54c2b2ec8d9620fc133294c5c3c7ff6ba94de
+    gcal_tt.spef 116165909 2e7f8117f2bd4ba7a21f74cb4053c30e9e9cc0347e58d77b97f22204189adde9
+    spares.csv 34024 f26878e7188e520c670156301e275cd25312d917dc556a0a84568590bccba0a1
+
+``make handoff-1.2``, ``make handoff-1.1`` and ``make handoff-1.0`` still build the earlier releases' views
+from this commit, each in its own build folder, since their layouts are rebuilt unchanged.
+
+Not run or still open
+---------------------
+
+* The pair is not signed off, for the reason in ``signoff/pending``; flat timing stands in.
+* The utilization of 2.0 at the floorplan is 64.02%, listed in ``signoff/pending``.
+* Hold at FF has 8.0 ps to spare in the block, above 1.2's 3.7 ps.
+* The margins that release 2.0 keeps for the pair hold for the pair's tree; a chip whose tree adds more than
+  about 230 ps before a copy must time the scan outputs in func mode against its own insertion.
 * DRC ran on a fifth of each die's windows as drawn.
 * The SRAM views are typical only, so the slack through SRAM arcs, the drops and the power are estimates.
 * No test exercises the free spares or the spare flops.

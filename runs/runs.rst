@@ -460,7 +460,79 @@ fill; the 20 SRAMs add 25,111.2 um2.
      - 0 (DRC and LVS pass)
      - 87,113
      - 13,455
+   * - ``gcal2j``
+     - 7a96272 and the stitch in the working tree
+     - 2.0 to GDS, gates taken every second one north and the rest back south; 9,419 hold buffers, pair not built
+     - -5.5
+     - -29.5
+     - +7.9 (FF)
+     - 0
+     - 0 markers
+     - 90,886
+     - 13,811
+   * - ``gcal2k``
+     - 7a96272 and the stitch in the working tree
+     - 2.0 to GDS, gates south to north with the southernmost last; 6,241 hold buffers; pair flat -15.5 at SS
+     - +2.3
+     - 0
+     - +8.4 (FF)
+     - 0
+     - 0 markers
+     - 87,231
+     - 13,466
+   * - ``gcal2l``
+     - 7a96272 and the stitch in the working tree
+     - 2.0 to GDS, gates north to south; 6,109 hold buffers; pair flat -10.1 at SS on ``res_in_valid``
+     - +6.1
+     - 0
+     - +10.6 (FF)
+     - 0
+     - 0 markers
+     - 87,704
+     - 13,525
+   * - ``gcal2m``
+     - 7a96272 and the working tree
+     - 2.0 to GDS, gates south to north, scan outputs 150 ps inside; 8,142 hold buffers; pair flat -15.9 at SS on stream outputs
+     - +5.7
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0 markers
+     - 89,408
+     - 13,647
+   * - ``gcal2n``
+     - 7a96272 and the working tree
+     - 2.0 to GDS, gates north to south, scan outputs 150 ps inside; 6,710 hold buffers; pair not built
+     - +2.2
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0 markers
+     - 87,915
+     - 13,504
+   * - ``gcal2o``
+     - ee84cb3
+     - 2.0 to GDS, gates north to south, scan outputs 150 ps and streams 40 ps inside; 5,395 hold buffers; pair flat +20.5 / +77.2 / +129.2 at SS / TT / FF once rebuilt on its views
+     - +15.8
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0 markers
+     - 86,781
+     - 13,470
+   * - ``release23``
+     - 566c5f1
+     - ``make signoff`` from a clean checkout: 1.0, 1.1, 1.2 and 2.0 SIGNOFF PASS, the pair OPEN on its slack,
+       every own check passes, pair flat timing +20.5 / +77.2 / +129.2 ps at SS / TT / FF; ``--release`` of
+       2.0 PASS; power 70.1 mW
+     - +25.3
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0 (DRC and LVS pass)
+     - 86,781
+     - 13,470
 
 Records: ``lanes.rst``, ``place.rst``, ``bench.rst``, ``route.rst``, ``signoff.rst``, ``ir.rst``, ``pair.rst``,
 ``liberty.rst``, ``release.rst``, ``eco1.rst``, ``eco2.rst``, ``gcal2.rst``, ``power.rst``. ``signoff.csv`` is written by the sign-off
-command's ``--record`` option, last by ``release22``.
+command's ``--record`` option, last by ``release23``.
