@@ -510,18 +510,18 @@ change that answered them (the order of the chains, release 2.0's layout constra
      - ``eco2drc8`` and ``eco2drc37``, ``flow/eco2/drc_own.py`` (``runs/eco2.rst``)
    * - ER3-8
      - CI had been timed only beside a sign-off, at 37 min 47 s (medium)
-     - Not closed. A timed CI run of commit ae6cc2a stopped on a full disk after 36 minutes, in the finish
-       of 1.1; the function checks took 23 minutes in another run. A second run had reached the routed ECO
-       of 1.0 after 45 minutes when it was stopped, so the check likely exceeds 60 minutes
-     - CI script on a fresh clone with an empty ``HOME`` (``README.rst``, "How to build and test"), and the
-       CI run of the landing that carries this table
+     - ``make check`` runs its steps in three lanes side by side: the function checks, release 1.0 with its
+       changes, and release 2.0 with the pair. The CI script on a fresh clone of commit 566c5f1 with an
+       empty ``HOME`` passed in 22 min 39 s, its longest lane being the function checks (22 min 28 s); a
+       six-job sign-off run shared the machine for the first eight minutes
+     - Run ``ci23`` (``README.rst``, "How to build and test")
    * - ER3-9
      - Only one group of 1.1's spares lay within reach of the register file's small gates, and the change of
        1.2 needed reused decodes, seven buffers and four attempts (medium)
      - 2.0's 34 groups stand at k-means centres of each unit's flops, with cells of two to six times 1.1's
-       drive; the median distance from a register-file flop to the nearest group falls from 21.9 to 4.6 um,
-       the largest from 33.7 to 11.1 um
-     - ``gcal2-check-spares`` in ``release22`` (``doc/spares.rst``), ``make gcal2-spare-reach``
+       drive; the median distance from a register-file flop to the nearest group falls from 21.9 to 5.0 um,
+       the largest from 33.7 to 18.8 um (4.6 and 11.1 um on the layout of ``release22``)
+     - ``gcal2-check-spares`` in ``release23`` (``doc/spares.rst``), ``make gcal2-spare-reach``
    * - ER3-10
      - The CI run of commit fbc74d4 rebuilt release 1.2 with another netlist than its sign-off: the spare
        mapping took a wide decode for the APB setup term, because its random patterns came out in another

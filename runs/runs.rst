@@ -532,6 +532,17 @@ fill; the 20 SRAMs add 25,111.2 um2.
      - 0 (DRC and LVS pass)
      - 86,781
      - 13,470
+   * - ``ci23``
+     - 566c5f1
+     - CI script on a fresh clone with an empty ``HOME``: ``make check`` passed in 22 min 39 s, lanes
+       function 1,348 s, 1.0 1,200 s, 2.0 575 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records: ``lanes.rst``, ``place.rst``, ``bench.rst``, ``route.rst``, ``signoff.rst``, ``ir.rst``, ``pair.rst``,
 ``liberty.rst``, ``release.rst``, ``eco1.rst``, ``eco2.rst``, ``gcal2.rst``, ``power.rst``. ``signoff.csv`` is written by the sign-off
