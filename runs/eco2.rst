@@ -241,10 +241,8 @@ The CI run of commit fbc74d4 rebuilt release 1.2 with another netlist than the s
 ``u_apb_reset.reset_q[1]``), where the sign-off builds had taken ``net14983``. That input also reads the write
 data, ``apb_pwrite`` and the address decode, so it equals the term only where those held true, as they did in
 every random pattern of that run. The routed netlist was then no longer equal to 1.2's RTL, and its
-equivalence ran out of its hour with one compare point undecided::
-
-    eqcheck: Verdict: INCONCLUSIVE (exit 2): budget-exhausted the wall budget ran out
-    ladder: budget-exhausted: 1 compare points are not decided: _18875_[0]@1
+equivalence ran out of its hour with one compare point undecided (INCONCLUSIVE, the log lines are in
+``tools/README.rst``, "Log excerpts").
 
 The patterns came out in another order because the simulator read each cell's inputs from a set, whose order
 changes from one Python process to the next. Since commit 684ac45 the inputs are read in sorted order, and a
