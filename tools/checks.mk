@@ -4,7 +4,7 @@ CHECK_BUILD := build/checks
 CHECK_THREADS ?= 4
 CHECK_TIMEOUT ?= 900
 
-.PHONY: reset-x scan-shift
+.PHONY: reset-x scan-shift apb-reset
 
 # four-state reset check
 # RESET_FILES may name another file list, such as a changed copy of the RTL, with RESET_DIR for its logs.
@@ -22,6 +22,23 @@ reset-x:
 		echo "reset-x: simulator exit $$?" ) 2>&1 | tee $(RESET_DIR)/sim.log | grep --line-buffered -E '^(reset|ERROR)'
 	@if grep -qx 'reset-x: simulator exit 0' $(RESET_DIR)/sim.log && grep -qx PASS $(RESET_DIR)/sim.log \
 		&& ! grep -q '^ERROR' $(RESET_DIR)/sim.log; then echo PASS; else echo FAIL; exit 1; fi
+
+# APB reset alone against capture
+# APB_RESET_FILES may name another file list, such as the RTL before a change, with APB_RESET_DIR for its logs.
+# The run fails on a simulator exit other than 0, on any error line and on a missing PASS from the testbench.
+APB_RESET_FILES ?= rtl2/files.f
+APB_RESET_DIR ?= $(CHECK_BUILD)/apb_reset
+
+apb-reset:
+	@mkdir -p $(APB_RESET_DIR)
+	@test -f $(APB_RESET_FILES) || { echo "apb-reset: $(APB_RESET_FILES) is missing"; echo FAIL; exit 1; }
+	@grep -v 'gcal_pair\.sv' $(APB_RESET_FILES) > $(APB_RESET_DIR)/design.f
+	@echo "apb-reset: design from $(APB_RESET_FILES), log in $(APB_RESET_DIR)/sim.log"
+	@( timeout $(CHECK_TIMEOUT) poppy sim --threads $(CHECK_THREADS) --seed 1 --top gcal_apb_reset_tb \
+		-f $(APB_RESET_DIR)/design.f -f tb/macros/files.f tests/config/gcal_apb_reset_tb.sv +cases=tests/cases; \
+		echo "apb-reset: simulator exit $$?" ) 2>&1 | tee $(APB_RESET_DIR)/sim.log | grep --line-buffered -E '^(apb-reset|ERROR)'
+	@if grep -qx 'apb-reset: simulator exit 0' $(APB_RESET_DIR)/sim.log && grep -qx PASS $(APB_RESET_DIR)/sim.log \
+		&& ! grep -q '^ERROR' $(APB_RESET_DIR)/sim.log; then echo PASS; else echo FAIL; exit 1; fi
 
 # scan shift check on the placed netlist
 # SCAN_NETLIST may name a netlist to use in place of the one written from SCAN_DB.
@@ -62,9 +79,11 @@ scan-shift: $(if $(SCAN_NETLIST),$(SCAN_NETLIST),$(SCAN_DB))
 # cells nor x in a candidate, so each 2.0 reference is lowered to one-bit cells with its x bits taken as 0.
 # The SRAM clock gates stay out (tools/sram_clocks.py), and gcal2-equivalence-final ties the netlist to the
 # 2.0 RTL. The target fails unless every job exits 0.
+# The register file and the load port are left out since release 2.1, whose APB reset mend makes them differ
+# from 1.2's by design (gcal2-apb-reset checks the change). The top jobs still use 1.2's units.
 EQ12_DIR = $(abspath $(GCAL2))/equivalence_1_2
 EQ12_BUDGET ?= 1200
-EQ12_JOBS ?= top topgate regs load visbuf bcast seq lane update result
+EQ12_JOBS ?= top topgate visbuf bcast seq lane update result
 
 .PHONY: gcal2-equivalence-1.2
 gcal2-equivalence-1.2: eco2-sources

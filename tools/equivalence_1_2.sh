@@ -5,7 +5,7 @@ set -uo pipefail
 THREADS=${THREADS:-4}
 BUDGET=${BUDGET:-1800}
 UNIT_BUDGET=${UNIT_BUDGET:-900}
-JOBS=${JOBS:-"top topgate regs load visbuf bcast seq lane update result"}
+JOBS=${JOBS:-"top topgate visbuf bcast seq lane update result"}
 OUT=${1:?the output folder is missing}
 HERE=$(cd "$(dirname "$0")" && pwd -P)
 REPO=${REPO:-$(dirname "$HERE")}
