@@ -166,20 +166,26 @@ module gcal_load (
     .gated_clk (gated_clk)
   );
 
-  // Take ENABLE and COPIES between channels
+  // Take ENABLE and COPIES between channels: in each cycle without a capture or a pending word 0, and in the
+  // cycle in which a word 0 reaches the check stage, so that a word 0 is decided with the set of that cycle
+  // even where it abandons a capture.
+  logic take_set;
+
+  assign take_set = (state == IDLE || start) && cfg_valid;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       enable_taken <= 1'b0;
       copies_taken <= 6'd16;
       cfg_seen <= 1'b0;
-    end else if (state == IDLE && cfg_valid) begin
+    end else if (take_set) begin
       enable_taken <= cfg_enable;
       copies_taken <= cfg_copies;
       cfg_seen <= 1'b1;
     end
   end
 
-  assign copies_change = state == IDLE && cfg_valid && cfg_copies != copies_taken;
+  assign copies_change = take_set && cfg_copies != copies_taken;
 
   // Report capture only once the ownership tables match the taken COPIES, so that software which starts the
   // stream when STATUS.CAPTURE reads 1 never meets the rebuild window. The flop keeps the synchronizer's
@@ -297,8 +303,9 @@ module gcal_load (
     folded <= folded_d;
   end
 
-  // Look up ownership one stage later
-  assign owned_d = cfg_seen && enable_taken && tables_ready && folded < 7'd94 && hit[folded];
+  // Look up ownership one stage later. ENABLE is checked when the word is resolved, with the set taken as the
+  // word reached the check stage; a change of COPIES taken then clears tables_ready before the resolution.
+  assign owned_d = tables_ready && folded < 7'd94 && hit[folded];
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -339,7 +346,7 @@ module gcal_load (
     claim = 1'b0;
     overrun = 1'b0;
     if (state == PEND) begin
-      if (!owned) begin
+      if (!(owned && cfg_seen && enable_taken && tables_ready)) begin
         resolved = IDLE;
       end else if (!pend_free) begin
         resolved = IDLE;

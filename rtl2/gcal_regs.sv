@@ -480,13 +480,28 @@ module gcal_regs (
   assign cfg_seen_core = cfg_seen_q;
   assign cfg_load = (cfg_toggle_core ^ cfg_seen_q) & ~core_rst;
 
+  // Clear ENABLE while the register file is in reset, whatever the toggle does. The toggle may stand where the
+  // reset puts it, and the set that the register file sends after the reset comes only once the reset ends.
+  logic apb_rst_core;
+
+  gcal_sync u_sync_apb_reset (
+    .clk (core_clk),
+    .d   (apb_rst),
+    .q   (apb_rst_core)
+  );
+
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       cfg_valid_q <= 1'b0;
       cfg_enable <= 1'b0;
-    end else if (cfg_load) begin
-      cfg_valid_q <= 1'b1;
-      cfg_enable <= hold_enable_q;
+    end else begin
+      if (cfg_load) begin
+        cfg_valid_q <= 1'b1;
+        cfg_enable <= hold_enable_q;
+      end
+      if (apb_rst_core) begin
+        cfg_enable <= 1'b0;
+      end
     end
   end
 

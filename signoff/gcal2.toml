@@ -51,7 +51,7 @@ max = 90
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are swapped and stitched after floorplan and global placement; every flop but the reset synchronizers is on a chain"
+reason = "scan chains are swapped and stitched after floorplan and global placement; every flop but the reset synchronizers and the 68 flops of the spare groups is on a chain"
 
 # the APB port has no wait states, so pready is tied high by the specification
 [[allow]]
@@ -62,8 +62,8 @@ reason = "the register file answers every access in its access phase; the interf
 # clock-domain crossings of the register file
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_load.capture_enabled", "u_regs.cfg_seen_q", "u_regs.cfg_toggle_q", "u_regs.reset_ack_q", "u_regs.reset_hold_q", "u_regs.u_count_limit.gray_q", "u_regs.u_count_malformed.gray_q", "u_regs.u_count_overrun.gray_q", "u_regs.u_count_solved.gray_q", "u_regs.u_count_stall.gray_q"]
-reason = "one-bit toggles and levels held until the other side acknowledges them, and Gray-coded event counters that step at most once a core cycle, each through a two-flop synchronizer"
+from = ["u_apb_reset.reset_q", "u_load.capture_enabled", "u_regs.cfg_seen_q", "u_regs.cfg_toggle_q", "u_regs.reset_ack_q", "u_regs.reset_hold_q", "u_regs.u_count_limit.gray_q", "u_regs.u_count_malformed.gray_q", "u_regs.u_count_overrun.gray_q", "u_regs.u_count_solved.gray_q", "u_regs.u_count_stall.gray_q"]
+reason = "one-bit toggles and levels held until the other side acknowledges them, the APB reset as a level that clears the core's ENABLE, and Gray-coded event counters that step at most once a core cycle, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
