@@ -155,7 +155,7 @@ CHECK_LANE_1_0 := place check-floorplan equivalence early finish check-route equ
 	reset-x scan-shift eco1-early eco1-route eco1-check-floorplan eco1 eco1-check-route eco1-equivalence eco1-reset-x \
 	eco1-scan-shift eco1-check-spares eco2-layout eco2 eco2-check-route eco2-equivalence eco2-reset-x eco2-scan-shift \
 	eco2-check-spares
-CHECK_LANE_2_0 := gcal2-place gcal2-check-floorplan gcal2-equivalence gcal2-early gcal2-finish gcal2-check-route \
+CHECK_LANE_2_0 := gcal2-apb-reset gcal2-reset-x gcal2-place gcal2-check-floorplan gcal2-equivalence gcal2-early gcal2-finish gcal2-check-route \
 	gcal2-equivalence-final gcal2-equivalence-1.2 gcal2-clock-report pair-early pair-layout pair-check-seam
 CHECK_LANES := function 1.0 2.0
 CHECK_LOGS := build/check

@@ -40,12 +40,17 @@ gcal2-check-floorplan: gcal2-place
 gcal2-reset-x:
 	$(MAKE) --no-print-directory reset-x RESET_FILES=rtl2/files.f RESET_DIR=$(GCAL2)/checks/reset
 
+# APB reset alone against capture, on the RTL
+.PHONY: gcal2-apb-reset
+gcal2-apb-reset:
+	$(MAKE) --no-print-directory apb-reset APB_RESET_FILES=rtl2/files.f APB_RESET_DIR=$(GCAL2)/checks/apb_reset
+
 gcal2-scan-shift: gcal2-finish
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(GCAL2)/final.odb SCAN_DIR=$(GCAL2)/checks/scan
 
 # own checks of release 2.0
 GCAL2_CHECKS := gcal2-check-route gcal2-check-floorplan gcal2-check-liberty gcal2-clock-report gcal2-equivalence-final \
-	gcal2-equivalence-1.2 gcal2-reset-x gcal2-scan-shift gcal2-check-spares
+	gcal2-equivalence-1.2 gcal2-reset-x gcal2-apb-reset gcal2-scan-shift gcal2-check-spares
 
 # list of the spare cells, their groups and places
 # The page doc/spares.rst is generated from the routed layout of release 2.0 and committed;
