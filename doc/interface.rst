@@ -328,14 +328,16 @@ two halves of the visibility buffer is free. It then expects words 1 to 2079 of
 the same channel in order. When word 2079 has arrived the channel is complete,
 and it is solved once the solve of any earlier channel has ended. The half
 stays busy until the solve has ended and the result chain has taken the
-channel for sending, which it does once the words of the previous channel are
-queued. The half is free at the latest four cycles before the first result
+channel for sending, which it does once the last gain word of the previous
+channel has left. The half is free at the latest four cycles before the first result
 word (antenna 0) of its channel appears on ``res_out_*``, and a word 0 that
 arrives from then on finds it free.
 
 The load port decides ownership from the channel number of word 0 with the
-``ENABLE`` and ``COPIES`` it holds in the cycle after the word arrives. Word 0
-finds a half free if the half was released at the latest at the first edge
+``ENABLE`` and ``COPIES`` that the core holds two cycles after the word arrives,
+also when the word abandons a capture. If that ``COPIES`` differs from the one
+the load port held before, the tables are rebuilt and the word is only
+forwarded. Word 0 finds a half free if the half was released at the latest at the first edge
 after the word arrived.
 
 The table gives the outcome of every word that reaches the load port. Each
@@ -463,15 +465,15 @@ In every cycle the output register takes the upstream word when
 word of this copy if one is waiting, and otherwise drives ``res_out_valid`` low.
 Upstream traffic therefore always has priority. The words of one channel keep
 their order but may be interleaved with upstream words, and channels leave in
-the order in which their solves end. The copy offers its gain words at most
-one every eight cycles, and the status word two cycles after the last gain
-word has left. With ``res_in_valid`` low, the 65 words of a channel leave
-within 507 cycles, the first of them five to eight cycles after the result
-chain has taken the channel.
+the order in which their solves end. Own words leave at least two cycles
+apart, and the status word two cycles after the last gain word has left.
+While ``res_in_valid`` stays low from the cycle in which the result chain takes
+a channel, its gain words leave four cycles apart and its 65 words within 255
+cycles, the first of them six to nine cycles after the take.
 
-A copy never drops a result. A finished solve waits until the words of the
-previous channel are queued, and a gain write of the next solve waits until
-the words that would be overwritten have left. Each such wait is a stall, and
+A copy never drops a result. A finished solve waits until the last gain word
+of the previous channel has left, and a gain write of the next solve waits
+until the words that it would overwrite have been read for sending. Each such wait is a stall, and
 the start of each stall is counted as a STALL event.
 
 
@@ -598,9 +600,8 @@ A set that carries ``ENABLE = 1`` replaces all four values in the core. A set
 that carries ``ENABLE = 0`` changes only ``ENABLE``, and ``COPIES``,
 ``ITER_LIMIT`` and ``RATIO`` keep the values of the last set that carried
 ``ENABLE = 1``. A value that you write while ``CTRL.ENABLE`` is 0 therefore
-reaches the core with the set that sets ``ENABLE``. While ``CTRL.ENABLE`` is 1,
-the core holds a written set within six ``apb_clk`` cycles after the access
-phase of the write.
+reaches the core with the set that sets ``ENABLE``. The core holds a written
+set within six ``apb_clk`` cycles after the access phase of the write.
 
 The core takes ``ENABLE`` and ``COPIES`` at the next channel boundary, so a
 channel in capture is always completed under the ownership that started it.
@@ -621,7 +622,9 @@ copies of a row take the change at different channel boundaries, though, so a
 channel may get two owners or none during the change. You must therefore
 change ownership only while the visibility stream is idle, in this order:
 
-#. Write ``CTRL = 0`` and wait until ``STATUS.CAPTURE`` reads 0.
+#. Write ``CTRL = 0`` and wait until ``STATUS.CAPTURE`` reads 0. If the stream
+   stopped inside an owned channel, ``STATUS.CAPTURE`` stays 1 until the next
+   word arrives or a core reset ends that capture.
 #. Write ``COPIES``, ``ITER_LIMIT`` and ``RATIO``.
 #. Write ``CTRL = 1`` and wait until ``STATUS.CAPTURE`` reads 1.
 #. Start the stream of owned channels.
@@ -666,7 +669,9 @@ changes.
        the same cycle as the channel's SOLVED
 
 An event appears in ``COUNT_*``, in ``STATUS`` and on ``irq`` within five
-``apb_clk`` cycles. Each count crosses into ``apb_clk`` on its own, so SOLVED and
+``apb_clk`` cycles of the ``core_clk`` edge at which the word that causes it
+arrives on ``vis_in_*`` (OVERRUN, MALFORMED) or leaves on ``res_out_*``
+(SOLVED, LIMIT), or at which the wait begins (STALL). Each count crosses into ``apb_clk`` on its own, so SOLVED and
 LIMIT of one channel can appear one ``apb_clk`` cycle apart, in either order,
 and a read between them sees one without the other. ``irq`` is the OR of
 ``STATUS[4:0] AND IRQ_ENABLE[4:0]``, so it is 1 exactly when ``IRQ_STATUS`` is
@@ -721,6 +726,8 @@ applies when the pin changes close to a clock edge.
      - 5th or 6th ``core_clk`` edge
    * - ``irq`` falls after ``apb_rst_n`` falls
      - 3rd or 4th ``apb_clk`` edge
+   * - The core holds ``ENABLE = 0`` after ``apb_rst_n`` falls
+     - 3rd or 4th ``apb_clk`` edge, until a set with ``ENABLE = 1`` arrives
    * - First APB setup phase accepted after ``apb_rst_n`` rises
      - 5th or 6th ``apb_clk`` edge
    * - ``STATUS.CORE_RESET`` reads 1 after ``core_rst_n`` falls
@@ -762,7 +769,8 @@ falls sets its sticky bit when it falls. You must treat the channels that were
 in flight during the reset as lost.
 
 The register file sends the configuration when the core asks for it, so you
-need not rewrite it. ``STATUS.CAPTURE`` reads 0 from the start of the core reset
+need not rewrite it. The core asks for the set when ``STATUS.CORE_RESET``
+falls and holds it within six ``apb_clk`` cycles. ``STATUS.CAPTURE`` reads 0 from the start of the core reset
 until the copy captures again. If ``CTRL.ENABLE`` is 1, the set restores all
 four values, the core rebuilds its ownership tables, and ``STATUS.CAPTURE``
 rises when they match ``COPIES``. If ``CTRL.ENABLE`` is 0, the set changes only
@@ -773,10 +781,12 @@ APB reset alone
 ~~~~~~~~~~~~~~~
 
 Every register returns to its reset value, ``irq`` falls, and ``ENABLE``
-becomes 0. The register file then sends a set with ``ENABLE = 0``, which
-changes only ``ENABLE`` in the core. The core completes a capture in progress,
-because it takes ``ENABLE`` only at a channel boundary, and then captures no
-further channel. ``STATUS.CAPTURE`` falls to 0 at that point.
+becomes 0. The core holds ``ENABLE = 0`` from the edge at which ``irq`` falls
+for as long as ``apb_rst_n`` stays low, and after the reset the register file
+sends a set with ``ENABLE = 0``, which changes only ``ENABLE`` in the core. The
+core completes a capture in progress, because it takes ``ENABLE`` only at a
+channel boundary, and then captures no further channel. ``STATUS.CAPTURE``
+falls to 0 at that point.
 
 ``COPIES``, ``ITER_LIMIT`` and ``RATIO`` keep in the core the values that were
 programmed before the reset. A channel being solved, a channel complete and
@@ -822,11 +832,12 @@ states that the order is free.
        later owned channel can find no half free (OVERRUN)
    * - Word 0 of an owned channel near the release of a half
      - Captured if it arrives no earlier than one cycle before the release
-       edge, which lies five to eight cycles before the first result word of
-       the released channel appears on ``res_out_*``
+       edge, which lies six to nine cycles before the first result word of
+       the released channel appears on ``res_out_*``, when ``res_in_valid`` is
+       low from the release on
    * - Set that changes ``ENABLE`` or ``COPIES`` in the core, arriving during
        a capture
-     - Taken at the end of that capture
+     - Taken at the end of that capture, or with the word 0 that abandons it
    * - Write of ``COPIES``, ``ITER_LIMIT`` or ``RATIO`` while ``CTRL.ENABLE``
        is 0
      - Kept in the register file. The core keeps its values and takes the new
@@ -834,11 +845,13 @@ states that the order is free.
    * - Word 0 of an owned channel while the ownership tables are rebuilt
      - Forwarded only, not counted. ``STATUS.CAPTURE`` reads 0 for the rebuild,
        delayed by its synchronizer
-   * - Set sent after an APB reset alone, or at the core's request after a
-       core reset, arriving in the same cycle as word 0 of an owned channel
-       with no capture open
+   * - Set sent at the core's request after a core reset, arriving in the
+       same cycle as word 0 of an owned channel with no capture open
      - Order free. The word is handled under either the old or the new set,
-       never a mix. After a core reset the old set captures nothing
+       never a mix. The old set captures nothing
+   * - APB reset taking effect within two cycles of word 0 of an owned
+       channel, with no capture open
+     - Order free. The word is captured or not, and no later word 0 is
    * - Software write that changes ``ENABLE`` or ``COPIES`` while words of
        owned channels arrive
      - Not allowed (see `Configuration`_). The outcome for a word 0 that meets
@@ -918,6 +931,23 @@ The ports, the streams, the resets and the four events of release 1.0
 adds ``IRQ_STATUS``. Release 2.0 changes only the power of release 1.2: it has
 1.2's registers, ``ID`` included, and its cycle timing, so software cannot and
 need not tell the two apart. The table lists every register that differs.
+
+Release 2.1 is release 2.0 with two faults of `APB reset alone`_ mended, which
+releases 1.2 and 2.0 share. Its registers, ``ID`` included, and its cycle
+timing are those of 2.0 in every other case, so software cannot tell it from
+1.2 or 2.0 by reading it. In releases 1.2 and 2.0:
+
+- The core takes the set that clears ``ENABLE`` only once the register file
+  has sent it after the reset, when an even number of sets was sent since the
+  previous APB reset. Owned channels whose word 0 arrives while
+  ``apb_rst_n`` is low are then captured.
+- A word 0 that follows the capture in progress directly, or that abandons it,
+  is decided with the ``ENABLE`` and ``COPIES`` from before the set, so one more
+  owned channel can be captured while ``STATUS.CAPTURE`` reads 0.
+
+The channels captured in this way are solved correctly, with the
+``ITER_LIMIT`` and ``RATIO`` from before the reset, and their results leave
+normally, but software cannot predict them.
 
 .. list-table:: Registers that differ between the releases
    :header-rows: 1

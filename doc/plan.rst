@@ -304,7 +304,10 @@ below 32, and the 94-entry hit table of ``x mod COPIES == copy_id``) are
 rebuilt in 96 cycles whenever the load port takes a new value of ``COPIES``,
 and no channel is owned until they are complete. The load port takes
 ``ENABLE`` and ``COPIES`` in every cycle in which it neither captures nor
-resolves a word 0. The capture indication that the register file shows as
+resolves a word 0, and in the cycle in which a word 0 reaches its check stage,
+also where that word abandons a capture. The word is resolved in the next
+cycle with the taken ``ENABLE`` and with tables that match the taken
+``COPIES``. The capture indication that the register file shows as
 ``STATUS.CAPTURE`` is the taken ``ENABLE`` qualified by tables that match the
 taken ``COPIES``, so software that starts owned traffic when the bit reads 1
 never meets a rebuild.
@@ -414,8 +417,9 @@ assembled word is written into the weighted-vector SRAM at {half, parity,
 The result chain takes a finished channel when it has no channel of its own in
 progress. It then sets the drain flags of the two {SRAM, polarization} regions
 that hold the results and reads antenna after antenna, the X part in slot 1 and
-the Y part in slot 3. A new antenna is read only after the previous word has
-left, so the chain offers at most one gain word every eight cycles. The drain
+the Y part in slot 3. A new antenna is read in slot 1 once the previous word has
+moved to the output register, so the chain reads at most one gain word every
+four cycles. The drain
 pointer advances after each antenna, and the flags clear after antenna 63.
 The status word follows antenna 63. The output register takes the upstream
 word whenever ``res_in_valid`` is 1 and the waiting own word otherwise.
@@ -589,15 +593,18 @@ qualified by a synchronized toggle. The register file sends the set after each
 write to ``CTRL``, ``COPIES``, ``ITER_LIMIT`` or ``RATIO``, after its own
 reset, and when the core asks for it. The core asks after its own reset, and
 the load port captures no channel until the first transfer after a core reset
-has arrived, so neither side depends on the toggle's parity. The core takes
+has arrived. The core also clears its ``ENABLE`` for as long as the APB reset,
+synchronized into ``core_clk``, is asserted, because the reset may leave the
+toggle where it stood, and the set sent after the reset comes only once the
+reset ends. Neither side therefore depends on the toggle's parity. The core takes
 ``ENABLE`` and ``COPIES`` at a channel boundary and latches ``ITER_LIMIT`` and
 ``RATIO`` per channel at its solve start.
 
 The core's shadow takes ``COPIES``, ``ITER_LIMIT`` and ``RATIO`` only from a set
 that carries ``ENABLE = 1``. A set with ``ENABLE = 0`` changes ``ENABLE``
 alone, and the other three keep the values of the last set that enabled
-capture. ``CTRL.ENABLE`` resets to 0 with the APB domain, so the set sent after
-an APB reset alone stops capture at the next channel boundary, instead of
+capture. ``CTRL.ENABLE`` resets to 0 with the APB domain, so an APB reset alone
+stops capture at the next channel boundary, instead of
 silently changing ownership to the reset value of ``COPIES`` in mid-stream. A
 channel already captured, or being solved, is solved with the ``ITER_LIMIT``
 and ``RATIO`` programmed before the reset. Capture resumes only after software
@@ -643,8 +650,9 @@ Clock gates (``gcal_clkgate``, an ICG with its test enable tied to
 ``test_mode``) stop the lanes of each polarization, the update unit and the
 load pipeline when they are idle. The lane clocks run 48 cycles after the last
 token and the update clock 96 cycles after the last dispatch. Every flop
-outside the two reset synchronizers is on a scan chain, 16 chains in
-``core_clk`` and one in ``apb_clk``, each within one domain. The flow's own
+outside the two reset synchronizers and the 68 flops of the spare groups is on
+a scan chain, 16 chains in ``core_clk`` and one in ``apb_clk``, each within one
+domain. The flow's own
 SDC leaves ``test_mode`` and ``scan_en`` free so that hold in scan shift is
 repaired on gated registers too, while the sign-off modes hold them by case
 analysis.
@@ -792,9 +800,10 @@ middle and the register's setup time. The output side spends it on the
 register's clock-to-output, the same wire and the port buffer. Across the seam
 of two abutted copies, the two halves take 637.4 ps of the 718.7 ps that the
 cycle leaves after uncertainty, so 81.3 ps remain for the clock skew between
-the copies and the port buffers of the pair. The layout flow times the stream
-ports against 420 ps rather than 400 ps, so that each edge keeps 20 ps for the
-port buffers and strip wires of a top such as the pair. The APB ports have
+the copies and the port buffers of the pair. The layout flow of release 2.0
+times the stream ports against 440 ps rather than 400 ps, so that each edge
+keeps 40 ps for the port buffers, strip wires and clock tree of a top such as
+the pair, and its scan outputs 150 ps inside one period. The APB ports have
 5 ns each way on a 10 ns clock and are not critical.
 
 Clock tree
@@ -821,7 +830,7 @@ Power grid
 
 The grid has rails on M1 and M2 and straps on M5 and M6 over the whole macro,
 SRAMs included, whose M4 power pins are reached from M5. A VDD and VSS pair of
-M5 straps, 0.216 um wide, stands every 2.7 um, so that no cell is more than
+M5 straps, 0.312 um wide, stands every 2.7 um, so that no cell is more than
 1.35 um of thin rail from a strap. A pair of M6 straps, 0.288 um wide, stands
 every 5.4 um from the core's foot, so that the last pair lies inside its top
 edge. The M6 straps are the macro's supply pins for the chip's grid on M7 and
@@ -925,7 +934,9 @@ testbench. The 1,048 cycles of an iteration in which X runs alone, after Y has
 stopped, were first read the same way in run ``probe91``. The ``iteration`` run
 of the testbench now measures both from the ports, 1,052 cycles between
 ``lim1`` and ``lim2`` and 1,048 between two channels whose X runs one more
-iteration alone, and fails on any other count.
+iteration alone, and fails on any other count. The 1,049 to 1,052 cycles of an
+iteration in which Y runs alone were read from the ports and are not checked
+by the testbench.
 
 .. list-table:: Iteration timing
    :header-rows: 1
@@ -936,7 +947,8 @@ iteration alone, and fails on any other count.
    * - Iteration 1
      - 1,024
    * - Every later iteration
-     - 1,052 with both polarizations, 1,048 with X alone
+     - 1,052 with both polarizations, 1,048 with X alone, 1,049 to 1,052 with
+       Y alone
    * - Wait of group 15 in round 0 of iterations 2 and up
      - 28
    * - Last read of an iteration to the first read of the next
@@ -963,8 +975,8 @@ past the last dispatch, no job is in flight and the write-back register is
 empty. The result
 chain takes the channel in that cycle if it is free, and the half is released
 at the same edge. The next solve can start in the following cycle. The first
-own result word leaves seven cycles after the hand-over, and the 65 words take
-507 cycles when ``res_in_valid`` stays low.
+own result word leaves six to nine cycles after the hand-over, and the 65 words
+take 255 cycles when ``res_in_valid`` stays low.
 
 .. list-table:: Solve time from start to end, LANES = 4
    :header-rows: 1
@@ -1021,7 +1033,7 @@ the specification:
 * The iteration boundary costs 28 cycles inside round 0 rather than a gap
   between iterations (see "Sequencer timing").
 * A half is released only when the result chain takes its channel, which waits
-  for the previous channel's words to be queued, and not at the last write
+  until the last gain word of the previous channel has left, and not at the last write
   alone. With a blocked result stream the finished solve waits (a STALL event)
   and its half stays busy.
 * ``E`` is not handed to the update unit with each round's numerators. The
