@@ -12,8 +12,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
 # Rails on M1 and M2 follow the rows. Straps on M5 and M6 run over the whole macro, SRAMs included. The M6
-# straps reach the die edge and are the supply pins for the chip's grid above, at twice the kit's usual pitch
-# to leave M6 tracks for the two streams.
+# straps stand at the kit's 5.4 um pitch, reach the die edge and are the supply pins for the chip's grid above.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width $pdn(rail_width) -followpins
 add_pdn_stripe -grid core -layer M2 -width $pdn(rail_width) -followpins
