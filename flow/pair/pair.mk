@@ -92,13 +92,25 @@ pair-finish: $(PAIR_OUT)/final.odb
 pair-gds: $(PAIR_OUT)/gcal_pair.gds
 pair-layout: pair-gds
 
-# flat timing of both copies' netlists under the pair, at every corner
-pair-flat-timing: $(PAIR_OUT)/final.odb flow/pair/flat_timing.tcl
-	for corner in ss tt ff; do \
-		GCAL_CORNER=$$corner $(LAYOUT) flow/pair/flat_timing.tcl > $(PAIR_OUT)/flat_timing_$$corner.log 2>&1 \
-			|| { tail -20 $(PAIR_OUT)/flat_timing_$$corner.log; exit 1; }; \
-		grep '^flat:' $(PAIR_OUT)/flat_timing_$$corner.log; \
-	done
+# flat timing of both copies' netlists under the pair, in both modes at every corner
+# Every session runs even after a miss, so that one make shows all six, and the target fails at the end.
+pair-flat-timing: $(PAIR_OUT)/final.odb flow/pair/flat_timing.tcl constraints/gcal_pair_func.sdc \
+		constraints/gcal_pair_shift.sdc
+	status=0; \
+	for mode in func shift; do \
+		for corner in ss tt ff; do \
+			log=$(PAIR_OUT)/flat_timing_$${corner}_$$mode.log; \
+			report=$(PAIR_OUT)/reports/flat_$${corner}_$$mode.rpt; \
+			rm -f $$report; \
+			GCAL_CORNER=$$corner GCAL_MODE=$$mode $(LAYOUT) flow/pair/flat_timing.tcl > $$log 2>&1; \
+			if [ $$? -ne 0 ] || ! grep -q "^flat: $$corner $$mode done" $$log || [ ! -s $$report ]; then \
+				tail -20 $$log; echo "flat: $$corner $$mode FAIL"; status=1; \
+			else \
+				grep '^flat:' $$log; \
+			fi; \
+		done; \
+	done; \
+	exit $$status
 
 # supply straps and stream pins of the two copies meet at the seam
 pair-check-seam: $(PAIR_OUT)/final.odb flow/pair/check_seam.tcl
