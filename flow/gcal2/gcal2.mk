@@ -1,4 +1,4 @@
-# Placid-GCAL release 2.0: the power release, laid out from rtl2/ with the stages of release 1.0
+# Placid-GCAL releases 2.0 and 2.1: the power release and its APB reset mend, laid out from rtl2/ with the stages of release 1.0
 
 GCAL2 ?= build/gcal2
 GCAL2_SETTINGS := flow/gcal2/settings.tcl
@@ -53,11 +53,11 @@ GCAL2_CHECKS := gcal2-check-route gcal2-check-floorplan gcal2-check-liberty gcal
 	gcal2-equivalence-1.2 gcal2-reset-x gcal2-apb-reset gcal2-scan-shift gcal2-check-spares
 
 # list of the spare cells, their groups and places
-# The page doc/spares.rst is generated from the routed layout of release 2.0 and committed;
+# The page doc/spares.rst is generated from the routed layout of release 2.1 and committed;
 # gcal2-check-spares fails when it no longer matches the layout.
 .PHONY: gcal2-spares gcal2-check-spares handoff
 $(GCAL2)/spares.csv: gcal2-finish flow/eco2/spares.py
-	python3 flow/eco2/spares.py --def $(GCAL2)/final.def --release "release 2.0" --csv $@ --rst $(GCAL2)/spares.rst
+	python3 flow/eco2/spares.py --def $(GCAL2)/final.def --release "release 2.1" --csv $@ --rst $(GCAL2)/spares.rst
 
 gcal2-spares: $(GCAL2)/spares.csv
 	cp $(GCAL2)/spares.rst doc/spares.rst
@@ -65,12 +65,12 @@ gcal2-spares: $(GCAL2)/spares.csv
 # distance from the register file's flops to the nearest spare group
 .PHONY: gcal2-spare-reach
 gcal2-spare-reach: gcal2-finish
-	python3 flow/gcal2/spare_reach.py --def $(GCAL2)/final.def --label "release 2.0"
+	python3 flow/gcal2/spare_reach.py --def $(GCAL2)/final.def --label "release 2.1"
 
 gcal2-check-spares: gcal2-finish flow/eco2/spares.py
-	python3 flow/eco2/spares.py --def $(GCAL2)/final.def --release "release 2.0" --csv $(GCAL2)/spares.csv \
+	python3 flow/eco2/spares.py --def $(GCAL2)/final.def --release "release 2.1" --csv $(GCAL2)/spares.csv \
 		--rst $(GCAL2)/spares.rst --check doc/spares.rst
 
-# hand-off views of release 2.0, with the list of spare cells
+# hand-off views of release 2.1, with the list of spare cells
 handoff: gcal2-views gcal2-gds flow/handoff_sdc.tcl $(GCAL2)/spares.csv
-	$(call handoff_views,$(GCAL2),release 2.0,$(GCAL2)/spares.csv)
+	$(call handoff_views,$(GCAL2),release 2.1,$(GCAL2)/spares.csv)
