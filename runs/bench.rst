@@ -314,3 +314,8 @@ feeds the written flags' new gate enable.
        configuration. Listed, no test added
 
 The bench is locked, so neither survivor gets a new test, and neither changes the design.
+
+The mutant run of release 2.1 (``gcal2.fn1`` on the RTL of ``gcal2p``) drew afresh on the mended RTL and
+passed both items with three survivors: 99 and 104 are the mutations listed above as 100 and 105, and 7 is
+``~done_tie`` stuck at 1 in the reciprocal's rounding, argued equivalent above for release 1.0. The draw
+left no survivor in the register file or the load port.

@@ -1,6 +1,98 @@
 Pair layout runs
 ================
 
+Flat timing in scan shift, run ``pair6``
+----------------------------------------
+
+Run ``pair6`` built the pair on the views of the macro's run ``gcal2p`` (release 2.1) and timed it flat in
+both modes. Until then ``make pair-flat-timing`` read only the func-mode constraints, so the pair was timed
+in scan shift nowhere. The target now runs one session for each corner and mode, reports the seam in both
+modes and, in shift, the worst paths through the copies' scan inputs and outputs, and fails on a negative
+slack, a missing path or an empty report. No chain runs from one copy into the other, and the seam paths
+still show in shift because the timer keeps the scan flops' functional inputs.
+
+.. list-table:: Flat timing of the pair, run ``pair6`` (ps)
+   :header-rows: 1
+
+   * - mode, corner
+     - setup
+     - hold
+     - seam setup / hold
+     - scan inputs setup / hold
+     - scan outputs setup / hold
+   * - func SS
+     - +10.9
+     - +26.3
+     - +235.8 / +159.2
+     - 
+     - 
+   * - func TT
+     - +79.3
+     - +16.2
+     - +353.8 / +122.1
+     - 
+     - 
+   * - func FF
+     - +103.3
+     - +10.3
+     - +413.6 / +100.4
+     - 
+     - 
+   * - shift SS
+     - +429.7
+     - +26.3
+     - +9495.1 / +159.2
+     - +4735.1 / +29.3
+     - +4714.9 / +83.1
+   * - shift TT
+     - +520.7
+     - +16.2
+     - +9613.1 / +122.1
+     - +4797.5 / +24.4
+     - +4784.9 / +52.2
+   * - shift FF
+     - +571.6
+     - +10.3
+     - +9672.9 / +100.4
+     - +4835.3 / +16.8
+     - +4826.4 / +34.6
+
+A shift period of 600 ps, a run without a report and a false path from ``scan_in`` each made the target fail
+in a scratch copy. The func figures equal those of the former func-only script on the same layout. The worst
+func setup is the stream output ``res_out_data[8]`` of copy 1; the scan outputs keep +104.6 ps in func mode at
+SS.
+
+The sign-off command's slack check of the pair fails nine items, all for the reason that the pending list
+gives: with no register outside the copies, the port budgets count from the clock's source edge while the
+copies' arcs carry their insertion.
+
+.. list-table:: Failing slack items of the pair, run ``pair6`` (ns)
+   :header-rows: 1
+
+   * - item
+     - SS
+     - TT
+     - FF
+   * - ``output_setup/func``, stream outputs
+     - -0.35963
+     - -0.20911
+     - -0.12203
+   * - ``hold/func``, stream and APB inputs
+     - -0.3256
+     - -0.24671
+     - -0.20453
+   * - ``hold/shift``, the same paths
+     - -0.3256
+     - -0.24671
+     - -0.20453
+
+The hold items also hold the APB inputs, which miss by up to 94.7, 78.6 and 68.5 ps at SS, TT and FF
+(``apb_pwrite`` into copy 1) against the pair's ``apb_clk`` tree of 123 ps at SS; flat timing meets them with
++125.7, +86.0 and +63.9 ps. The shift limit keeps the inputs' minimum delay at 0 or below, and 330 ps of
+delay on each stream input would break func setup, which has 12.4 ps from those inputs at SS, so the items
+can't be met at the pair. The former single row ``gcal_pair:slack`` waived the whole check; the pending list
+now names each of the nine items with its figure, and any other failing item fails the run.
+
 Run ``pair5``
 -------------
 

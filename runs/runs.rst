@@ -543,7 +543,49 @@ fill; the 20 SRAMs add 25,111.2 um2.
      - 
      - 
      - 
+   * - ``apb1``, ``apb2``
+     - 566c5f1
+     - APB-reset testbench on release 2.0's and release 1.2's RTL: cases 1a, 2 and 2b fail (a channel captured
+       during a held APB reset, one more channel after the capture in progress), 1b passes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``apb3``
+     - fadad56
+     - APB-reset testbench on the mended RTL of release 2.1: every case passes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``gcal2p``
+     - fadad56
+     - 2.1 to GDS with the flow of 2.0; sign-off slack alone +23.6 setup, +9.2 hold
+     - +5.3
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0 markers
+     - 88,138
+     - 13,564
+   * - ``pair6``
+     - 5654f1c
+     - pair on the views of ``gcal2p``; flat timing in func and shift passes at SS, TT and FF (+10.9 setup at
+       SS); the sign-off slack check fails nine items, each listed with its figure
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records: ``lanes.rst``, ``place.rst``, ``bench.rst``, ``route.rst``, ``signoff.rst``, ``ir.rst``, ``pair.rst``,
-``liberty.rst``, ``release.rst``, ``eco1.rst``, ``eco2.rst``, ``gcal2.rst``, ``power.rst``. ``signoff.csv`` is written by the sign-off
+``liberty.rst``, ``release.rst``, ``eco1.rst``, ``eco2.rst``, ``gcal2.rst``, ``power.rst``, ``apb_reset.rst``. ``signoff.csv`` is written by the sign-off
 command's ``--record`` option, last by ``release23``.
