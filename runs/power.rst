@@ -8,6 +8,11 @@ the routed netlist with extracted parasitics, both from run ``release23`` (``mak
 checkout of commit 566c5f1), whose rebuild of release 1.2 repeated the 147.3 mW of ``release13``. Every figure rests on the
 SRAMs' typical-only Liberty views and is an estimate.
 
+Release 2.1 is release 2.0 with the APB reset alone mended and laid out anew. It takes 69.8 mW in run
+``release24`` (commit 7d54529), 57.9 mW in the cells and 11.9 mW in the SRAMs. The tables at the end of this
+page and the picture below are of release 2.1 from ``release24``, and the text gives the figures of 2.0 from
+``release23``.
+
 Where the power went
 --------------------
 
@@ -33,11 +38,11 @@ release states it and as 1.2's 147.3 mW was.
 
 .. image:: ../doc/images/gcal2_gates.png
    :width: 640
-   :alt: release 2.0, cells grey, SRAMs green, SRAM clock gates red, register clock gates yellow, spares blue
+   :alt: release 2.1, cells grey, SRAMs green, SRAM clock gates red, register clock gates yellow, spares blue
 
 The picture marks the 20 SRAM clock gates (red), each beside its SRAM's clock pin, the 124 register clock
 gates (yellow), each at the centre of its registers when it clocks 64 or more, and the 34 spare groups
-(blue), on the routed layout of ``release23`` (``flow/gcal2/image.py``).
+(blue), on the routed layout of release 2.1 in ``release24`` (``flow/gcal2/image.py``).
 
 Gating decisions
 ----------------
@@ -59,7 +64,8 @@ Hold buffers
 
 ``runs/hold_buffers_1_2.rst`` and ``runs/hold_buffers_2_0.rst`` give the hold buffers of each routed netlist by
 the class of endpoint they serve, with their area and their power from the power table
-(``flow/gcal2/hold_buffers.py``).
+(``flow/gcal2/hold_buffers.py``). ``runs/hold_buffers_2_1.rst`` gives those of release 2.1 in ``release24``:
+5,889 hold buffers of 461.7 um2 and 1.08 mW, 1,278 of them on scan inputs.
 
 .. list-table::
    :header-rows: 1

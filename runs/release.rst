@@ -783,3 +783,155 @@ Not run or still open
 * DRC ran on a fifth of each die's windows as drawn.
 * The SRAM views are typical only, so the slack through SRAM arcs, the drops and the power are estimates.
 * No test exercises the free spares or the spare flops.
+
+
+Release 2.1
+===========
+
+Release 2.1 is commit 7d54529: release 2.0 with the APB reset alone mended in ``rtl2/`` (``apb_reset.rst``)
+and laid out anew with 2.0's flow, and the pair timed flat in scan shift too (``pair.rst``). Run
+``release24`` cloned it afresh into a folder outside the project's, linked ``build/`` to an empty folder and
+ran ``make signoff THREADS=10 SIGNOFF_FLAGS=--record`` with an empty ``HOME``. It rebuilt releases 1.0, 1.1
+and 1.2, laid out release 2.1 from ``rtl2/`` to GDS, built the release-2.1 hand-off folder and the pair on the
+2.1 views, ran the sign-off command on each and then every own check, and ended with::
+
+    signoff: summary
+    gcal: SIGNOFF PASS gcal: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    gcal_eco1: SIGNOFF PASS gcal_eco1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    gcal_eco2: SIGNOFF PASS gcal_eco2: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    gcal2: SIGNOFF PASS gcal2: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    gcal_pair: SIGNOFF OPEN gcal_pair (not signed off): 26 passed; open: slack; not applicable: lock, frozen, antenna, rebuilt, goals, faults, record
+    check-route: PASS
+    check-floorplan: PASS
+    check-liberty: PASS
+    clock-report: PASS
+    equivalence-final: PASS
+    reset-x: PASS
+    scan-shift: PASS
+    eco1-check-route: PASS
+    eco1-check-floorplan: PASS
+    eco1-check-liberty: PASS
+    eco1-clock-report: PASS
+    eco1-equivalence: PASS
+    eco1-reset-x: PASS
+    eco1-scan-shift: PASS
+    eco1-check-spares: PASS
+    eco2-check-route: PASS
+    eco2-check-liberty: PASS
+    eco2-clock-report: PASS
+    eco2-equivalence: PASS
+    eco2-reset-x: PASS
+    eco2-scan-shift: PASS
+    eco2-check-spares: PASS
+    gcal2-check-route: PASS
+    gcal2-check-floorplan: PASS
+    gcal2-check-liberty: PASS
+    gcal2-clock-report: PASS
+    gcal2-equivalence-final: PASS
+    gcal2-equivalence-1.2: PASS
+    gcal2-reset-x: PASS
+    gcal2-apb-reset: PASS
+    gcal2-scan-shift: PASS
+    gcal2-check-spares: PASS
+    pair-flat-timing: PASS
+    pair-check-seam: PASS
+    signoff: every sign-off verdict and own check as required
+
+The whole make took 2 hours 30 minutes (8,997 s). For its first hour the machine also ran a whole sign-off of
+the same layout in the working build, and from its second hour the CI run ``ci24``.
+
+The clone lay outside the project's folder, so the sign-off command found no lock to compare, and every
+configuration reported its lock check as not applicable. ``signoff run signoff/NAME.toml --only lock`` of
+each of the five configurations then passed in the project's folder, whose locked files and limits are those
+of 7d54529.
+
+Releases 1.0, 1.1 and 1.2 rebuilt unchanged: the routed netlist, the LEF, the SS parasitics and the SS
+Liberty view of each have the SHA-256 sums that their hand-off manifests above give. Release 2.1's final DEF
+equals that of the layout ``gcal2p`` of ``apb_reset.rst`` line for line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``release23`` (2.0)
+     - ``release24`` (2.1)
+   * - routed cells
+     - 86,781
+     - 88,138
+   * - hold buffers
+     - 5,395
+     - 5,889
+   * - SLVT share
+     - 9.5%
+     - 7.7%
+   * - sign-off setup at SS, hold at FF (ps)
+     - +25.3 / +8.0
+     - +23.6 / +9.2
+   * - power at TT (mW)
+     - 70.1
+     - 69.8
+   * - static drop VDD / VSS
+     - 0.28% / 0.45%
+     - 0.45% / 0.40%
+   * - insertion / skew at SS (ps)
+     - 291.5 / 29.7
+     - 309.9 / 28.6
+   * - pair flat setup at SS / TT / FF, func (ps)
+     - +20.5 / +77.2 / +129.2
+     - +10.9 / +79.3 / +103.3
+   * - pair flat setup at SS / TT / FF, shift (ps)
+     - not run
+     - +429.7 / +520.7 / +571.6
+
+The macro passed every sign-off check, frozen and the power goal included::
+
+    PASS  equiv        6 of 6 items passed, 233 s
+    PASS  frozen       4 of 4 items passed, 365 s
+    PASS  slack        42 of 42 items passed, 497 s
+    PASS  power        4 of 4 items passed, 794 s
+    SIGNOFF PASS gcal2: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+``signoff run signoff/gcal2.toml --release`` on the same build (ten jobs, 29 minutes, in the clone, so with
+the lock check not applicable) ended in the same way, with the record check comparing the figures just
+written::
+
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS gcal2: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The pair, built on the 2.1 views, passed every sign-off check but nine items of its slack, each named with its
+figure in ``signoff/pending``: ``output_setup/func`` (-359.6, -209.1 and -122.0 ps at SS, TT and FF) and
+``hold/func`` and ``hold/shift`` (-325.6, -246.7 and -204.5 ps). It drew 140.4 mW and dropped 0.20% on VDD and
+0.21% on VSS in its grid. The seam check passed, and flat timing passed in both modes at every corner
+(``pair.rst``).
+
+``make handoff`` wrote ``build/gcal2/handoff`` with this manifest::
+
+    # gcal release 2.1 hand-off views, written by make
+    # commit 7d54529e5472e724a7dbc9c977b3034994805c32
+    # file, bytes, SHA-256
+    gcal.gds 149934370 6c153e7f327ba0461996289b0ab624f40b5642f31575ec925a622b01a1c2ea9e
+    gcal.lef 114533 6e6e3f572789ce02e8d0be2654b24be800a60d031899ed64f05b725cfcccf347
+    gcal.v 11017534 29b6c92b6dbb82c4da42a60384f0a4fe873c408de6581796ffa751b254ada7d0
+    gcal_ff.lib 1738024 416e33b51ebde36374056413389eff77d2eb165c4446adaa38fc1017a7236185
+    gcal_ff.spef 109410137 a63444ace01607477c172fb06f9c2ec9ac0d0c78b329646bcd223134c972f448
+    gcal_func.sdc 282814 43194facf30672f59747e873c539abe3ef2833dc5b984c805ddd5f8bbd9c9c3b
+    gcal_shift.sdc 291634 75ba81189b62f0b01b6a4e50979f455074af31888439b1f2124d64082150d466
+    gcal_ss.lib 1803571 68026ff6b3829bfdeffd6ee3c0cc766c8de9473f5ea1bcebfc43e453da653900
+    gcal_ss.spef 109410137 a63444ace01607477c172fb06f9c2ec9ac0d0c78b329646bcd223134c972f448
+    gcal_tt.lib 1764706 49a64174bd186e644794de95e6c8fe81c37b3326e6b97de54b392c577c41f846
+    gcal_tt.spef 109410137 a63444ace01607477c172fb06f9c2ec9ac0d0c78b329646bcd223134c972f448
+    spares.csv 34040 2fd1a87e41f7dada68cc7714b6d3b35e9bf31b456fb52ceb8e3d50e872c75464
+
+Not run or still open
+---------------------
+
+* The pair is not signed off, for the reasons in ``signoff/pending``; flat timing in both modes stands in.
+* The utilization of 2.1 at the floorplan is 64.04%, listed in ``signoff/pending``.
+* The lock check ran in the project's folder, not in the clone.
+* The margins that release 2.1 keeps for the pair hold for the pair's tree; a chip whose tree adds more than
+  about 230 ps before a copy must time the scan outputs in func mode against its own insertion.
+* The equivalence against release 1.2 leaves out the register file and the load port, which differ by design.
+* DRC ran on a fifth of each die's windows as drawn.
+* The SRAM views are typical only, so the slack through SRAM arcs, the drops and the power are estimates.
+* No test exercises the free spares or the spare flops.

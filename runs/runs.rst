@@ -585,7 +585,30 @@ fill; the 20 SRAMs add 25,111.2 um2.
      - 
      - 
      - 
+   * - ``release24``
+     - 7d54529
+     - ``make signoff`` from a clean checkout: 1.0, 1.1, 1.2 and 2.1 SIGNOFF PASS, the pair OPEN on nine listed
+       slack items, every own check passes (APB-reset testbench and pair flat timing in both modes included);
+       ``--release`` of 2.1 PASS; power 69.8 mW
+     - +23.6
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0 (DRC and LVS pass)
+     - 88,138
+     - 13,564
+   * - ``ci24``
+     - b61743b
+     - CI script on a fresh clone with an empty ``HOME``, beside ``release24``: ``make check`` passed in
+       26 min 54 s, lanes function 1,601 s, 1.0 1,573 s, 2.1 610 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records: ``lanes.rst``, ``place.rst``, ``bench.rst``, ``route.rst``, ``signoff.rst``, ``ir.rst``, ``pair.rst``,
 ``liberty.rst``, ``release.rst``, ``eco1.rst``, ``eco2.rst``, ``gcal2.rst``, ``power.rst``, ``apb_reset.rst``. ``signoff.csv`` is written by the sign-off
-command's ``--record`` option, last by ``release23``.
+command's ``--record`` option, last by ``release24``.

@@ -19,20 +19,20 @@ gcal,wire_length_um,742001
 gcal2,bench_channel_overhead_cycles,164
 gcal2,bench_iteration_cycles,1052
 gcal2,bench_x_alone_iteration_cycles,1048
-gcal2,cell_area_um2,13469.7
+gcal2,cell_area_um2,13564.3
 gcal2,core_area_um2,56770.4
 gcal2,die_area_um2,57868
-gcal2,excepted_endpoints,412
+gcal2,excepted_endpoints,416
 gcal2,exceptions,24
-gcal2,hold_slack_ns,0.008001
+gcal2,hold_slack_ns,0.009152
 gcal2,max_delays_ns,0.7407
 gcal2,period_ns,0.7407
-gcal2,power_mw,70.1095
-gcal2,setup_slack_ns,0.025345
+gcal2,power_mw,69.8457
+gcal2,setup_slack_ns,0.023591
 gcal2,solve_128_cycles,134820
-gcal2,synth_cells,75874
-gcal2,timed_endpoints,64394
-gcal2,wire_length_um,724944
+gcal2,synth_cells,76295
+gcal2,timed_endpoints,64402
+gcal2,wire_length_um,674125
 gcal_eco1,bench_channel_overhead_cycles,164
 gcal_eco1,bench_iteration_cycles,1052
 gcal_eco1,bench_x_alone_iteration_cycles,1048
@@ -68,16 +68,16 @@ gcal_eco2,solve_128_cycles,134820
 gcal_eco2,synth_cells,86777
 gcal_eco2,timed_endpoints,64128
 gcal_eco2,wire_length_um,747028
-gcal_pair,cell_area_um2,123.988
+gcal_pair,cell_area_um2,124.163
 gcal_pair,core_area_um2,127483
 gcal_pair,die_area_um2,127483
 gcal_pair,excepted_endpoints,152
 gcal_pair,exceptions,12
-gcal_pair,hold_slack_ns,-0.313959
+gcal_pair,hold_slack_ns,-0.325603
 gcal_pair,max_delays_ns,0.7407
 gcal_pair,period_ns,0.7407
-gcal_pair,power_mw,140.951
-gcal_pair,setup_slack_ns,-0.342424
+gcal_pair,power_mw,140.421
+gcal_pair,setup_slack_ns,-0.359629
 gcal_pair,synth_cells,40
 gcal_pair,timed_endpoints,2050
-gcal_pair,wire_length_um,41406.5
+gcal_pair,wire_length_um,41404.8
