@@ -24,10 +24,12 @@ reset-x:
 		&& ! grep -q '^ERROR' $(RESET_DIR)/sim.log; then echo PASS; else echo FAIL; exit 1; fi
 
 # APB reset alone against capture
-# APB_RESET_FILES may name another file list, such as the RTL before a change, with APB_RESET_DIR for its logs.
+# APB_RESET_FILES may name another file list, such as the RTL before a change, with APB_RESET_DIR for its logs,
+# and APB_RESET_RELEASE the release whose register map the testbench expects.
 # The run fails on a simulator exit other than 0, on any error line and on a missing PASS from the testbench.
 APB_RESET_FILES ?= rtl2/files.f
 APB_RESET_DIR ?= $(CHECK_BUILD)/apb_reset
+APB_RESET_RELEASE ?= 2.1
 
 apb-reset:
 	@mkdir -p $(APB_RESET_DIR)
@@ -35,7 +37,8 @@ apb-reset:
 	@grep -v 'gcal_pair\.sv' $(APB_RESET_FILES) > $(APB_RESET_DIR)/design.f
 	@echo "apb-reset: design from $(APB_RESET_FILES), log in $(APB_RESET_DIR)/sim.log"
 	@( timeout $(CHECK_TIMEOUT) poppy sim --threads $(CHECK_THREADS) --seed 1 --top gcal_apb_reset_tb \
-		-f $(APB_RESET_DIR)/design.f -f tb/macros/files.f tests/config/gcal_apb_reset_tb.sv +cases=tests/cases; \
+		-f $(APB_RESET_DIR)/design.f -f tb/macros/files.f tests/config/gcal_apb_reset_tb.sv +cases=tests/cases \
+		+release=$(APB_RESET_RELEASE); \
 		echo "apb-reset: simulator exit $$?" ) 2>&1 | tee $(APB_RESET_DIR)/sim.log | grep --line-buffered -E '^(apb-reset|ERROR)'
 	@if grep -qx 'apb-reset: simulator exit 0' $(APB_RESET_DIR)/sim.log && grep -qx PASS $(APB_RESET_DIR)/sim.log \
 		&& ! grep -q '^ERROR' $(APB_RESET_DIR)/sim.log; then echo PASS; else echo FAIL; exit 1; fi
