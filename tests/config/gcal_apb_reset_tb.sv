@@ -39,8 +39,11 @@ module gcal_apb_reset_tb;
   localparam logic [11:0] ADDR_COUNT_STALL = 12'h02C;
   localparam logic [11:0] ADDR_COUNT_LIMIT = 12'h030;
 
-  localparam logic [31:0] ID_VALUE = 32'h4743_4C03;
-  localparam logic [31:0] STATUS_STICKY = 32'h01F;
+  // Register map of the release under test, chosen by +release=. Release 1.0 has no LIMIT event, so neither
+  // STATUS bit 4 nor COUNT_LIMIT, and each release before 1.2 has an ID of its own.
+  logic [31:0] id_value = 32'h4743_4C03;
+  logic [31:0] status_sticky = 32'h01F;
+  bit          has_limit = 1'b1;
   localparam logic [31:0] STATUS_CORE_RESET = 32'h100;
   localparam logic [31:0] STATUS_CAPTURE = 32'h200;
 
@@ -305,7 +308,7 @@ module gcal_apb_reset_tb;
     logic error;
     for (int tries = 0; tries < 20; tries++) begin
       apb_transfer(1'b0, ADDR_ID, 32'h0, rdata, error);
-      if (rdata === ID_VALUE && error === 1'b0) begin
+      if (rdata === id_value && error === 1'b0) begin
         note($sformatf("register file accepts accesses, ID read at %0.3f ns after %0d refused reads",
                        last_access_edge, tries));
         return;
@@ -388,8 +391,9 @@ module gcal_apb_reset_tb;
     apb_check(ADDR_COUNT_MALFORMED, 32'(malformed), '1, "COUNT_MALFORMED");
     apb_check(ADDR_COUNT_SOLVED, 32'(solved), '1, "COUNT_SOLVED");
     apb_check(ADDR_COUNT_STALL, 32'h0, '1, "COUNT_STALL");
-    apb_check(ADDR_COUNT_LIMIT, 32'(limit), '1, "COUNT_LIMIT");
-    apb_check(ADDR_STATUS, status, STATUS_STICKY | STATUS_CORE_RESET | STATUS_CAPTURE, "STATUS");
+    if (has_limit)
+      apb_check(ADDR_COUNT_LIMIT, 32'(limit), '1, "COUNT_LIMIT");
+    apb_check(ADDR_STATUS, status, status_sticky | STATUS_CORE_RESET | STATUS_CAPTURE, "STATUS");
   endtask
 
   task automatic report_counts();
@@ -399,7 +403,9 @@ module gcal_apb_reset_tb;
     apb_transfer(1'b0, ADDR_COUNT_MALFORMED, 32'h0, values[1], error);
     apb_transfer(1'b0, ADDR_COUNT_SOLVED, 32'h0, values[2], error);
     apb_transfer(1'b0, ADDR_COUNT_STALL, 32'h0, values[3], error);
-    apb_transfer(1'b0, ADDR_COUNT_LIMIT, 32'h0, values[4], error);
+    values[4] = 32'h0;
+    if (has_limit)
+      apb_transfer(1'b0, ADDR_COUNT_LIMIT, 32'h0, values[4], error);
     apb_transfer(1'b0, ADDR_STATUS, 32'h0, values[5], error);
     note($sformatf("counts overrun %0d malformed %0d solved %0d stall %0d limit %0d, STATUS %h",
                    values[0], values[1], values[2], values[3], values[4], values[5]));
@@ -475,7 +481,7 @@ module gcal_apb_reset_tb;
     wait_accepted();
     apb_transfer(1'b0, ADDR_STATUS, 32'h0, status, error);
     note($sformatf("first STATUS after the release %h (setup edge %0.3f ns)", status, last_setup_edge));
-    expect_true(error === 1'b0 && (status & (STATUS_STICKY | STATUS_CORE_RESET | STATUS_CAPTURE)) === 32'h0,
+    expect_true(error === 1'b0 && (status & (status_sticky | STATUS_CORE_RESET | STATUS_CAPTURE)) === 32'h0,
                 $sformatf("first STATUS read after the release %h pslverr %b, expected CAPTURE 0 and no sticky bit",
                           status, error));
     check_reset_values();
@@ -653,8 +659,23 @@ module gcal_apb_reset_tb;
 
   initial begin
     string cases;
+    string release_name;
     if (!$value$plusargs("cases=%s", cases))
       cases = "tests/cases";
+    if (!$value$plusargs("release=%s", release_name))
+      release_name = "2.1";
+    if (release_name == "1.0" || release_name == "1.0.1") begin
+      id_value = 32'h4743_4C01;
+      status_sticky = 32'h00F;
+      has_limit = 1'b0;
+    end else if (release_name == "1.1" || release_name == "1.1.1") begin
+      id_value = 32'h4743_4C02;
+    end else if (release_name != "1.2" && release_name != "1.2.1" && release_name != "2.0" && release_name != "2.1") begin
+      $display("ERROR unknown release %s", release_name);
+      $display("FAIL");
+      $fatal(1, "apb-reset: unknown release");
+    end
+    note($sformatf("register map of release %s, ID %h", release_name, id_value));
     for (int word = 0; word < CHANNEL_WORDS; word++)
       case_vis[word] = 'x;
     $readmemh({cases, "/lim1.vis.hex"}, case_vis);
