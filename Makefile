@@ -13,6 +13,7 @@ include flow/backend.mk
 include flow/pair/pair.mk
 include flow/eco1/eco1.mk
 include flow/eco2/eco2.mk
+include flow/mend/mend.mk
 include flow/gcal2/gcal2.mk
 include flow/liberty.mk
 
@@ -134,7 +135,7 @@ clean:
 # equivalence check, the early sign-off of both levels and the own checks. Any failure stops it.
 SIGNOFF_RUN = signoff run -j $(THREADS)
 
-.PHONY: check check-model check-function
+.PHONY: check check-model check-function check-function-mend
 check-model:
 	python3 model/make_cases.py --check
 	python3 -m pytest model flow/eco2 -q
@@ -146,24 +147,33 @@ check-function: eco1-sources eco2-sources
 	$(SIGNOFF_RUN) signoff/gcal2.toml --only lock,design,bench,coverage,mutants --out build/signoff/gcal2.function
 	$(SIGNOFF_RUN) signoff/gcal_pair.toml --only lock,design,bench --out build/signoff/gcal_pair.function
 
-# The checks run in three lanes side by side: the function checks, release 1.0 with its two ECOs, and
-# release 2.0 with the pair. Each lane is a make of its own that takes its steps one after another, and the
-# lanes share no files but the ECO sources, which are made before them. Each lane writes its own log, which is
+check-function-mend: $(addsuffix -sources,$(MEND_RELEASES))
+	for release in $(MEND_RELEASES); do \
+		$(SIGNOFF_RUN) signoff/gcal_$$release.toml --only lock,design,bench,mutants --out build/signoff/gcal_$$release.function \
+			|| exit 1; \
+	done
+
+# The checks run in four lanes side by side: the function checks, those of releases 1.0.1, 1.1.1 and 1.2.1,
+# release 1.0 with its ECOs, and release 2.1 with the pair. Each lane is a make of its own that takes its steps
+# one after another, and the lanes share no files but the ECO sources, which are made before them. Each lane writes its own log, which is
 # shown when the lane ends; the first lane to fail stops the check once the others have ended.
 CHECK_LANE_function := check-function
 CHECK_LANE_1_0 := place check-floorplan equivalence early finish check-route equivalence-final clock-report gds views \
 	reset-x scan-shift eco1-early eco1-route eco1-check-floorplan eco1 eco1-check-route eco1-equivalence eco1-reset-x \
 	eco1-scan-shift eco1-check-spares eco2-layout eco2 eco2-check-route eco2-equivalence eco2-reset-x eco2-scan-shift \
-	eco2-check-spares
+	eco2-check-spares $(foreach release,$(MEND_RELEASES),$(release)-apb-reset-before $(release)-apb-reset $(release)-early \
+	$(release) $(release)-check-route $(release)-check-floorplan $(release)-equivalence $(release)-reset-x \
+	$(release)-scan-shift)
+CHECK_LANE_mend := check-function-mend
 CHECK_LANE_2_0 := gcal2-apb-reset gcal2-reset-x gcal2-place gcal2-check-floorplan gcal2-equivalence gcal2-early gcal2-finish gcal2-check-route \
 	gcal2-equivalence-final gcal2-equivalence-1.2 gcal2-clock-report pair-early pair-layout pair-check-seam
-CHECK_LANES := function 1.0 2.0
+CHECK_LANES := function mend 1.0 2.0
 CHECK_LOGS := build/check
 
 .PHONY: check-lanes $(addprefix check-lane-,$(CHECK_LANES))
-check: check-model eco1-sources eco2-sources
+check: check-model eco1-sources eco2-sources $(addsuffix -sources,$(MEND_RELEASES))
 	@rm -rf $(CHECK_LOGS) && mkdir -p $(CHECK_LOGS)
-	@$(MAKE) --no-print-directory -j3 -k check-lanes; status=$$?; \
+	@$(MAKE) --no-print-directory -j4 -k check-lanes; status=$$?; \
 		for lane in $(CHECK_LANES); do \
 			echo "check: lane $$lane"; cat $(CHECK_LOGS)/$$lane.log; \
 		done; \
@@ -181,17 +191,17 @@ $(addprefix check-lane-,$(CHECK_LANES)):
 	exit $$status
 
 # full sign-off of every configuration and the project's own checks
-# It rebuilds what changed, release 1.0, its two ECOs, release 2.0 and the pair on release 2.0's views, runs
-# the sign-off command on each configuration and then every own check that the command does not make, each to
+# It rebuilds what changed, release 1.0, its ECOs, release 2.1 and the pair on release 2.1's views, runs the
+# sign-off command on each configuration and then every own check that the command does not make, each to
 # its end even when an earlier one failed, and lists their outcomes. It fails unless the verdicts of releases
-# 1.0, 1.1, 1.2 and 2.0 are SIGNOFF PASS, the pair's is PASS or OPEN, and every own check passed.
+# 1.0 to 1.2.1 and 2.1 are SIGNOFF PASS, the pair's is PASS or OPEN, and every own check passed.
 SIGNOFF_CHECKS := check-route check-floorplan check-liberty clock-report equivalence-final reset-x scan-shift \
-	$(ECO1_CHECKS) $(ECO2_CHECKS) $(GCAL2_CHECKS) pair-flat-timing pair-check-seam
+	$(ECO1_CHECKS) $(ECO2_CHECKS) $(MEND_CHECKS) $(GCAL2_CHECKS) pair-flat-timing pair-check-seam
 SIGNOFF_SUMMARY := build/signoff/summary.txt
-SIGNOFF_CONFIGS := gcal gcal_eco1 gcal_eco2 gcal2 gcal_pair
+SIGNOFF_CONFIGS := gcal gcal_eco1 gcal_eco2 $(MEND_CONFIGS) gcal2 gcal_pair
 
 .PHONY: signoff
-signoff: finish gds views eco1 eco2 gcal2 handoff pair-layout
+signoff: finish gds views eco1 eco2 $(MEND_RELEASES) gcal2 handoff pair-layout
 	@mkdir -p build/signoff && rm -f $(SIGNOFF_SUMMARY)
 	@for config in $(SIGNOFF_CONFIGS); do \
 		$(SIGNOFF_RUN) signoff/$$config.toml --out build/signoff/$$config $(SIGNOFF_FLAGS) | tee build/signoff/$$config.log; \
@@ -205,6 +215,7 @@ signoff: finish gds views eco1 eco2 gcal2 handoff pair-layout
 	@echo "signoff: summary"; cat $(SIGNOFF_SUMMARY)
 	@grep -q '^gcal: SIGNOFF PASS' $(SIGNOFF_SUMMARY) && grep -q '^gcal_eco1: SIGNOFF PASS' $(SIGNOFF_SUMMARY) \
 		&& grep -q '^gcal_eco2: SIGNOFF PASS' $(SIGNOFF_SUMMARY) && grep -q '^gcal2: SIGNOFF PASS' $(SIGNOFF_SUMMARY) \
+		&& [ $$(grep -cE '^($(subst $(eval) ,|,$(MEND_CONFIGS))): SIGNOFF PASS' $(SIGNOFF_SUMMARY)) -eq $(words $(MEND_CONFIGS)) ] \
 		&& grep -qE '^gcal_pair: SIGNOFF (PASS|OPEN)' $(SIGNOFF_SUMMARY) \
 		&& ! grep -q ': FAIL$$' $(SIGNOFF_SUMMARY) || { echo "signoff: FAIL"; exit 1; }
 	@echo "signoff: every sign-off verdict and own check as required"
