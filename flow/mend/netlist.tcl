@@ -25,6 +25,14 @@ foreach inst [$block getInsts] {
 remove_fillers
 note "$fill fill cells removed"
 
+# restore the supply connection rules
+# A start read from a DEF has none, and the finish stage ties the new fill to the supplies by them.
+if {[llength [$block getGlobalConnects]] == 0} {
+    add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+    note "supply connection rules restored"
+}
+
 # restore the routing keep-outs at the abutting edges
 # The finish stage drops them, so a start taken after it has none. As in the power grid stage, each routing
 # layer gets a strip along the west and east edges, clear of the pins and straps that lie on the edge, so that
