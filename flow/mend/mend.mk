@@ -187,12 +187,17 @@ $(1)-views: build/gcal_$(1)/views/gcal.lef
 
 $(1): $(1)-finish $(1)-gds $(1)-views
 
-# picture of the routed layout
+# pictures of the routed layout
 build/gcal_$(1)/final.png: build/gcal_$(1)/final.odb flow/route_image.tcl
 	QT_QPA_PLATFORM=offscreen GCAL_DEF=build/gcal_$(1)/final.def GCAL_IMAGE=$$@ openroad -exit -no_init flow/route_image.tcl \
 		> build/gcal_$(1)/final_image.log 2>&1 || { tail -20 build/gcal_$(1)/final_image.log; exit 1; }
 
-$(1)-image: build/gcal_$(1)/final.png
+# the new cells over the start cells
+build/gcal_$(1)/eco.png: build/gcal_$(1)/final.odb flow/eco1/image.py
+	python3 flow/eco1/image.py --def build/gcal_$(1)/final.def $$(subst --lef ,--lef=,$$(MEND_LEFS)) \
+		--start $(MEND_$(1)_START)/eco.def --out $$@
+
+$(1)-image: build/gcal_$(1)/final.png build/gcal_$(1)/eco.png
 
 # list of the spare cells that the start had, with their places and state
 build/gcal_$(1)/spares.csv: build/gcal_$(1)/final.odb flow/eco2/spares.py
