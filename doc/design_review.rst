@@ -133,10 +133,12 @@ Serious
      - ``resets``, with a channel complete under ``ITER_LIMIT = 2`` before an
        APB reset and solved after it, bit-exact, an owned channel after the
        reset that is neither captured nor counted, and capture again only after
-       ``ENABLE = 1`` and ``STATUS.CAPTURE = 1``. Releases 1.2 and 2.0 still
-       captured a channel during a held APB reset, and one more channel after
-       the capture in progress, which ``resets`` does not drive. Release 2.1
-       mends both, and ``gcal2-apb-reset`` covers them (``runs/apb_reset.rst``)
+       ``ENABLE = 1`` and ``STATUS.CAPTURE = 1``. Releases 1.0, 1.1, 1.2 and
+       2.0 still captured a channel during a held APB reset, and one more
+       channel after the capture in progress, which ``resets`` does not drive.
+       Releases 1.0.1, 1.1.1, 1.2.1 and 2.1 mend both, and ``rNNN-apb-reset``
+       and ``gcal2-apb-reset`` cover them (``runs/apb_reset.rst``,
+       ``runs/mend.rst``)
    * - DR-17
      - An asynchronous reset assertion drove the synchronous reset inputs
        untimed. A reset falling near a clock edge could reach flops in

@@ -8,9 +8,10 @@ specified in the *Placid-GCAL interface*. Unless a figure names another run, it 
 ``release24``, in which ``make signoff`` rebuilt releases 1.0, 1.1, 1.2 and 2.1 and the pair from a clean
 checkout of commit 7d54529 (``runs/release.rst``).
 
-Release 2.1 is a drop-in replacement for releases 1.2 and 2.0. It has their register map and ``ID``
-(0x47434C03) and their function but for an APB reset alone, which in 2.1 stops capture where the interface
-says and in 1.2 and 2.0 could let one channel more be captured (*Placid-GCAL interface*, "Earlier releases").
+Release 2.1 is a drop-in replacement for releases 1.2, 1.2.1 and 2.0. It has their register map and ``ID``
+(0x47434C03) and their function but for an APB reset alone, which in 2.1 and 1.2.1 stops capture where the
+interface says and in 1.0, 1.1, 1.2 and 2.0 could let one channel more be captured (*Placid-GCAL interface*,
+"Earlier releases").
 It keeps 1.2's outline, ports, pin shapes and pin
 order, the streams at their matched offsets and the M6 straps where your grid expects them; the sign-off's
 frozen check holds the ports, pins, pin order and outline against 1.2's routed layout. Inside, it is a new
@@ -22,18 +23,24 @@ the same design before the APB reset mend, and 2.1 replaces it.
 Release 1.1 is release 1.0 with the LIMIT event added by an ECO on the routed 1.0 layout: no cell of 1.0
 moved, the ports, pins and outline are the same, and the block gained 533 spare cells for later metal-only
 changes. Release 1.2 is release 1.1 with the register ``IRQ_STATUS``, made of 37 of those spares in the metal
-layers alone: every cell, fill included, and every wire on M5 and M6 is that of 1.1. Software tells the
-releases apart by ``ID`` (0x47434C01 for 1.0, 0x47434C02 for 1.1, 0x47434C03 for 1.2).
+layers alone: every cell, fill included, and every wire on M5 and M6 is that of 1.1. Releases 1.0.1, 1.1.1
+and 1.2.1 are releases 1.0, 1.1 and 1.2 with the APB reset alone mended as in 2.1, each by an ECO on the routed
+layout of its release: no start cell moved, the ports, pins and outline are the same, and about 275 cells
+took the place of 105. Software tells the register maps apart by ``ID`` (0x47434C01 for 1.0 and 1.0.1,
+0x47434C02 for 1.1 and 1.1.1, 0x47434C03 for 1.2 and 1.2.1), but not a mended release from the one before it.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds every view of release 2.1 from the committed scripts and collects them in
 ``build/gcal2/handoff``, with a ``MANIFEST`` that gives each file's size and SHA-256 sum and the commit it was
-built from. ``make handoff-1.2``, ``make handoff-1.1`` and ``make handoff-1.0`` do the same for the earlier
-releases in ``build/gcal_eco2/handoff``, ``build/gcal_eco1/handoff`` and ``build/gcal/handoff``: releases 1.0,
-1.1 and 1.2 still build from ``rtl/`` and the patches in ``eco/`` with their own scripts, and their rebuilt
-databases equal those of their releases. Nothing in these folders is committed.
+built from. ``make handoff-1.2.1``, ``make handoff-1.1.1`` and ``make handoff-1.0.1`` do the same for the
+mended earlier releases in ``build/gcal_r121/handoff``, ``build/gcal_r111/handoff`` and
+``build/gcal_r101/handoff``, and ``make handoff-1.2``, ``make handoff-1.1`` and ``make handoff-1.0`` for
+releases 1.2, 1.1 and 1.0 in ``build/gcal_eco2/handoff``, ``build/gcal_eco1/handoff`` and
+``build/gcal/handoff``. Releases 1.0 to 1.2.1 build from ``rtl/`` and the patches in ``eco/`` with their own
+scripts, and the rebuilt databases of 1.0, 1.1 and 1.2 equal those of their releases. Nothing in these
+folders is committed.
 
 .. list-table::
    :header-rows: 1
@@ -233,7 +240,7 @@ cycles and ``apb_rst_n`` for at least 4 ``apb_clk`` cycles. After power-up, rese
 
 A core reset alone abandons the channels in flight, and the core then asks the register file for its
 configuration again. An APB reset alone stops capture at the next channel boundary until you program the copy
-again; in releases 1.2 and 2.0 it could let one channel more be captured. The *Placid-GCAL interface*, section "Resets", gives the cycle timing of each case.
+again; in releases 1.0, 1.1, 1.2 and 2.0 it could let one channel more be captured. The *Placid-GCAL interface*, section "Resets", gives the cycle timing of each case.
 
 Registers of releases 1.1 and 1.2
 ---------------------------------
@@ -252,7 +259,8 @@ answers ``apb_pslverr`` with no effect. ``irq`` is 1 exactly when ``IRQ_STATUS``
 handler reads ``IRQ_STATUS`` once a copy and writes the value back to ``STATUS`` to clear what it serves, in
 place of 32 reads of ``STATUS`` and ``IRQ_ENABLE``. ``ID`` reads 0x47434C03.
 
-Releases 2.0 and 2.1 have exactly the registers of release 1.2.
+Releases 1.2.1, 2.0 and 2.1 have exactly the registers of release 1.2, and releases 1.0.1 and 1.1.1 those
+of 1.0 and 1.1.
 
 The *Placid-GCAL interface*, section "Earlier releases", lists every register that differs between the
 releases and what copies of 1.0 and 1.1 answer to the new addresses. Read ``ID`` before you program

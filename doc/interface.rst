@@ -13,9 +13,8 @@ This document gives everything you can observe at the ports and registers of
 macro as a black box. The arithmetic of the solve is specified in
 the *Placid-GCAL design specification*, section "The solve", and the NumPy
 reference model implements it bit for bit. The register map is that of releases
-1.2 and 2.0, which behave the same at every port and register in every cycle.
-Software can tell it from the maps of releases 1.0 and 1.1 by the ``ID``
-register (see `Earlier releases`_).
+1.2, 1.2.1, 2.0 and 2.1. Software can tell it from the maps of releases 1.0,
+1.0.1, 1.1 and 1.1.1 by the ``ID`` register (see `Earlier releases`_).
 
 The only size parameter is ``LANES`` (planned 4, legal 2 to 5). It changes the
 solve time but nothing at the ports. Figures below are given for ``LANES = 4``.
@@ -727,7 +726,8 @@ applies when the pin changes close to a clock edge.
    * - ``irq`` falls after ``apb_rst_n`` falls
      - 3rd or 4th ``apb_clk`` edge
    * - The core holds ``ENABLE = 0`` after ``apb_rst_n`` falls
-     - 3rd or 4th ``apb_clk`` edge, until a set with ``ENABLE = 1`` arrives
+     - From the 3rd or 4th ``core_clk`` edge after the 2nd or 3rd ``apb_clk``
+       edge, until a set with ``ENABLE = 1`` arrives
    * - First APB setup phase accepted after ``apb_rst_n`` rises
      - 5th or 6th ``apb_clk`` edge
    * - ``STATUS.CORE_RESET`` reads 1 after ``core_rst_n`` falls
@@ -781,12 +781,12 @@ APB reset alone
 ~~~~~~~~~~~~~~~
 
 Every register returns to its reset value, ``irq`` falls, and ``ENABLE``
-becomes 0. The core holds ``ENABLE = 0`` from the edge at which ``irq`` falls
-for as long as ``apb_rst_n`` stays low, and after the reset the register file
-sends a set with ``ENABLE = 0``, which changes only ``ENABLE`` in the core. The
-core completes a capture in progress, because it takes ``ENABLE`` only at a
-channel boundary, and then captures no further channel. ``STATUS.CAPTURE``
-falls to 0 at that point.
+becomes 0. The core holds ``ENABLE = 0`` from the point that the reset timing
+table gives for as long as ``apb_rst_n`` stays low, and after the reset the
+register file sends a set with ``ENABLE = 0``, which changes only ``ENABLE`` in
+the core. The core completes a capture in progress, because it takes
+``ENABLE`` only at a channel boundary, and then captures no further channel.
+``STATUS.CAPTURE`` falls to 0 at that point.
 
 ``COPIES``, ``ITER_LIMIT`` and ``RATIO`` keep in the core the values that were
 programmed before the reset. A channel being solved, a channel complete and
@@ -925,17 +925,18 @@ passes both forward registers, so the pair delays the streams by two cycles.
 Earlier releases
 ----------------
 
-The ports, the streams, the resets and the four events of release 1.0
-(OVERRUN, MALFORMED, SOLVED and STALL) are the same in every release. Release
+The ports, the streams and the four events of release 1.0 (OVERRUN,
+MALFORMED, SOLVED and STALL) are the same in every release. Release
 1.1 adds the LIMIT event to the register file of release 1.0, and release 1.2
 adds ``IRQ_STATUS``. Release 2.0 changes only the power of release 1.2: it has
 1.2's registers, ``ID`` included, and its cycle timing, so software cannot and
 need not tell the two apart. The table lists every register that differs.
 
-Release 2.1 is release 2.0 with two faults of `APB reset alone`_ mended, which
-releases 1.2 and 2.0 share. Its registers, ``ID`` included, and its cycle
-timing are those of 2.0 in every other case, so software cannot tell it from
-1.2 or 2.0 by reading it. In releases 1.2 and 2.0:
+Releases 1.0.1, 1.1.1, 1.2.1 and 2.1 are releases 1.0, 1.1, 1.2 and 2.0 with
+two faults of `APB reset alone`_ mended, which those four releases share. Each
+has the registers, ``ID`` included, and the cycle timing of the release that
+it mends in every other case, so software cannot tell a mended copy from the
+release before it by reading it. In releases 1.0, 1.1, 1.2 and 2.0:
 
 - The core takes the set that clears ``ENABLE`` only once the register file
   has sent it after the reset, when an even number of sets was sent since the
@@ -954,9 +955,9 @@ normally, but software cannot predict them.
    :widths: 19 27 27 27
 
    * - Register
-     - Release 1.0
-     - Release 1.1
-     - Release 1.2
+     - Releases 1.0 and 1.0.1
+     - Releases 1.1 and 1.1.1
+     - Releases 1.2, 1.2.1, 2.0 and 2.1
    * - ``ID``
      - 0x47434C01
      - 0x47434C02
@@ -964,15 +965,15 @@ normally, but software cannot predict them.
    * - ``STATUS``
      - Sticky bits [3:0], bit 4 reads 0
      - Sticky bits [4:0], with [4] ``LIMIT``
-     - As release 1.1
+     - As releases 1.1 and 1.1.1
    * - ``IRQ_ENABLE``
      - [3:0]. Range 0 to 15
      - [4:0]. Range 0 to 31
-     - As release 1.1
+     - As releases 1.1 and 1.1.1
    * - ``COUNT_LIMIT`` (0x030)
      - Unmapped
      - LIMIT events
-     - As release 1.1
+     - As releases 1.1 and 1.1.1
    * - ``IRQ_STATUS`` (0x034)
      - Unmapped
      - Unmapped
@@ -980,12 +981,12 @@ normally, but software cannot predict them.
    * - ``irq``
      - OR of ``STATUS[3:0] AND IRQ_ENABLE[3:0]``
      - OR of ``STATUS[4:0] AND IRQ_ENABLE[4:0]``
-     - As release 1.1
+     - As releases 1.1 and 1.1.1
 
 Read ``ID`` before you program ``IRQ_ENABLE``, read ``COUNT_LIMIT`` or read
-``IRQ_STATUS``. A copy of release 1.0 answers ``apb_pslverr`` to any access to
+``IRQ_STATUS``. A copy of release 1.0 or 1.0.1 answers ``apb_pslverr`` to any access to
 0x030, because the address is unmapped there, and to a write of 16 to 31 to
-``IRQ_ENABLE``, which then keeps its value. Copies of releases 1.0 and 1.1
+``IRQ_ENABLE``, which then keeps its value. Copies of releases 1.0 to 1.1.1
 answer ``apb_pslverr`` and read data 0 to any access to 0x034, which is
 unmapped there: on those copies, read ``STATUS`` and ``IRQ_ENABLE`` and mask
 one with the other. A write of 0x1F to ``STATUS`` clears every sticky bit in

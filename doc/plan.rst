@@ -904,6 +904,20 @@ other net is held while the changed nets are routed, so that the router
 redraws no other wire. The routed netlist is proved equal to the synthesized
 patched RTL.
 
+Releases 1.0.1, 1.1.1 and 1.2.1 mend the APB reset alone of releases 1.0, 1.1
+and 1.2 with the method of the 1.1 ECO, each on the routed database of its
+release. The 1.2 layout is already filled, so its fill is taken out first and
+placed again at the end, and the routing keep-outs at the abutting edges are
+restored. The patch adds a two-flop synchronizer of the APB reset into
+``core_clk``, which clears the core's ``ENABLE``, and gives new next states to
+``ENABLE``, the set that the load port takes and its ownership flag, 11
+registers in all. The ownership flag is computed with the next states of the
+taken set and of the tables' state, so that it already holds the decision that
+release 2.1 makes in the pending state, and the capture path keeps its logic.
+Where a new cone takes a start signal on a failing start path, its loads go
+behind a buffer of their own, since the start path is held. The spare cells of
+1.1 and 1.2 stay as they were.
+
 Release 2.0 is laid out anew and is the base of later changes, so its spare
 groups follow what release 1.2 needed. A group holds two flops, two each of
 NAND2, NOR2 and inverters, an AND-OR, an XOR, an AOI21, an OAI21, two buffers of
