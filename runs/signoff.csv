@@ -81,3 +81,54 @@ gcal_pair,setup_slack_ns,-0.359629
 gcal_pair,synth_cells,40
 gcal_pair,timed_endpoints,2050
 gcal_pair,wire_length_um,41404.8
+gcal_r101,bench_channel_overhead_cycles,164
+gcal_r101,bench_iteration_cycles,1052
+gcal_r101,bench_x_alone_iteration_cycles,1048
+gcal_r101,cell_area_um2,14482.4
+gcal_r101,core_area_um2,56770.4
+gcal_r101,die_area_um2,57868
+gcal_r101,excepted_endpoints,384
+gcal_r101,exceptions,24
+gcal_r101,hold_slack_ns,0.007602
+gcal_r101,max_delays_ns,0.7407
+gcal_r101,period_ns,0.7407
+gcal_r101,power_mw,147.309
+gcal_r101,setup_slack_ns,0.015401
+gcal_r101,solve_128_cycles,134820
+gcal_r101,synth_cells,85689
+gcal_r101,timed_endpoints,64000
+gcal_r101,wire_length_um,743604
+gcal_r111,bench_channel_overhead_cycles,164
+gcal_r111,bench_iteration_cycles,1052
+gcal_r111,bench_x_alone_iteration_cycles,1048
+gcal_r111,cell_area_um2,14570
+gcal_r111,core_area_um2,56770.4
+gcal_r111,die_area_um2,57868
+gcal_r111,excepted_endpoints,416
+gcal_r111,exceptions,24
+gcal_r111,hold_slack_ns,0.003729
+gcal_r111,max_delays_ns,0.7407
+gcal_r111,period_ns,0.7407
+gcal_r111,power_mw,147.332
+gcal_r111,setup_slack_ns,0.022588
+gcal_r111,solve_128_cycles,134820
+gcal_r111,synth_cells,86472
+gcal_r111,timed_endpoints,64136
+gcal_r111,wire_length_um,746264
+gcal_r121,bench_channel_overhead_cycles,164
+gcal_r121,bench_iteration_cycles,1052
+gcal_r121,bench_x_alone_iteration_cycles,1048
+gcal_r121,cell_area_um2,14569.9
+gcal_r121,core_area_um2,56770.4
+gcal_r121,die_area_um2,57868
+gcal_r121,excepted_endpoints,416
+gcal_r121,exceptions,24
+gcal_r121,hold_slack_ns,0.003867
+gcal_r121,max_delays_ns,0.7407
+gcal_r121,period_ns,0.7407
+gcal_r121,power_mw,147.348
+gcal_r121,setup_slack_ns,0.025514
+gcal_r121,solve_128_cycles,134820
+gcal_r121,synth_cells,86499
+gcal_r121,timed_endpoints,64136
+gcal_r121,wire_length_um,748618
