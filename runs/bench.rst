@@ -319,3 +319,8 @@ The mutant run of release 2.1 (``gcal2.fn1`` on the RTL of ``gcal2p``) drew afre
 passed both items with three survivors: 99 and 104 are the mutations listed above as 100 and 105, and 7 is
 ``~done_tie`` stuck at 1 in the reciprocal's rounding, argued equivalent above for release 1.0. The draw
 left no survivor in the register file or the load port.
+
+The mutant runs of releases 1.0.1, 1.1.1 and 1.2.1 drew afresh on their patched sources, each against the
+locked bench of its release, and passed both items. The survivors are mutations listed above for release
+1.0: 7 (the reciprocal's tie) and 104 (``start_role``) in every draw, and 111 (``context3_last``) in some.
+No survivor lies in the register file or the load port (runs ``mendso`` and ``mendclean``).

@@ -93,6 +93,9 @@ delay on each stream input would break func setup, which has 12.4 ps from those 
 can't be met at the pair. The former single row ``gcal_pair:slack`` waived the whole check; the pending list
 now names each of the nine items with its figure, and any other failing item fails the run.
 
+Run ``pair25`` tried the slack check again (``signoff run signoff/gcal_pair.toml --only slack``, signoff
+1.6d, on the same pair database): the same nine items failed with the same figures, and the rest passed.
+
 Run ``pair5``
 -------------
 

@@ -608,7 +608,98 @@ fill; the 20 SRAMs add 25,111.2 um2.
      - 
      - 
      - 
+   * - ``mendtb``
+     - 3edc151
+     - APB-reset testbench on the sources of releases 1.0, 1.1 and 1.2: cases 1a, 2 and 2b fail, 1b passes;
+       on the same sources with the mend patch every case passes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``mend1``
+     - 1c97055 without the buffer step
+     - the mend as ECOs on the routed 1.0, 1.1 and 1.2 layouts, to finish; 1.1.1 misses by 4.2 ps at SS on a
+       held start path whose driver took three new loads
+     - +8.1, -4.2, +13.3
+     - -4.2 (1.1.1)
+     - +6.9, +3.6, +3.7 (FF)
+     - 
+     - 0 markers
+     - 98,230, 98,957, 98,962
+     - 
+   * - ``mend2``
+     - 1c97055
+     - as ``mend1``, with the new loads of a failing start path behind a buffer of their own; every own check
+       of the three passes
+     - +8.1, +13.3, +8.9
+     - 0
+     - +6.9, +3.6, +3.7 (FF)
+     - 
+     - 0 markers
+     - 98,230, 98,958, 98,956
+     - 14,482, 14,570, 14,570
+   * - ``mendso``
+     - 1c97055, 86767e2
+     - sign-off of the three on the databases of ``mend2``: 1.0.1 and 1.1.1 pass 29 checks and fail only
+       ``record``, which had no row yet; 1.2.1 fails ``grid`` on 1,023,728 supply pins of its fill and new
+       cells, since its start holds no supply rules; rebuilt with the rules restored, it passed ``grid`` and
+       every check up to ``power`` before the run was stopped for memory
+     - +15.4, +22.6 (sign-off)
+     - 0
+     - +7.6, +3.7 (sign-off)
+     - 
+     - DRC and LVS pass
+     - 
+     - 
+   * - ``pair25``
+     - 7d54529 (pair database)
+     - the pair's slack check tried again with signoff 1.6d: the same nine items fail with the same figures
+     - -359.6 (port budget)
+     - 
+     - -325.6 (port budget)
+     - 
+     - 
+     - 
+     - 
+   * - ``ci25``
+     - 86767e2
+     - CI script on a fresh clone with an empty ``HOME``, beside ``mendclean``: ``make check`` passed in
+       62 min 56 s, lanes function 2,435 s, mend 1,786 s, 1.0 3,758 s, 2.1 1,278 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``mend3``
+     - 38190f8
+     - 1.2.1 again with the supply connection rules restored in the netlist stage; the same figures as in
+       ``mend2``, and the fill and new cells on the supplies
+     - +8.9
+     - 0
+     - +3.7 (FF)
+     - 
+     - 0 markers
+     - 98,956
+     - 14,570
+   * - ``mendclean``
+     - 86767e2
+     - clean checkout: releases 1.0 to 1.2.1 rebuilt from the RTL, the three mends equal to ``mend2`` and
+       ``mend3`` byte for byte; ``gcal_r101``, ``gcal_r111`` and ``gcal_r121`` SIGNOFF PASS with
+       ``--record``, 27 own checks and three hand-offs pass
+     - +15.4, +22.6, +25.5
+     - 0
+     - +7.6, +3.7, +3.9
+     - 
+     - 0 (DRC and LVS pass)
+     - 98,230, 98,958, 98,956
+     - 14,482, 14,570, 14,570
 
 Records: ``lanes.rst``, ``place.rst``, ``bench.rst``, ``route.rst``, ``signoff.rst``, ``ir.rst``, ``pair.rst``,
-``liberty.rst``, ``release.rst``, ``eco1.rst``, ``eco2.rst``, ``gcal2.rst``, ``power.rst``, ``apb_reset.rst``. ``signoff.csv`` is written by the sign-off
-command's ``--record`` option, last by ``release24``.
+``liberty.rst``, ``release.rst``, ``eco1.rst``, ``eco2.rst``, ``gcal2.rst``, ``power.rst``, ``apb_reset.rst``,
+``mend.rst``. ``signoff.csv`` is written by the sign-off
+command's ``--record`` option, last by ``release24`` and, for the mended releases, ``mendclean``.
