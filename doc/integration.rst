@@ -26,7 +26,7 @@ changes. Release 1.2 is release 1.1 with the register ``IRQ_STATUS``, made of 37
 layers alone: every cell, fill included, and every wire on M5 and M6 is that of 1.1. Releases 1.0.1, 1.1.1
 and 1.2.1 are releases 1.0, 1.1 and 1.2 with the APB reset alone mended as in 2.1, each by an ECO on the routed
 layout of its release: no start cell moved, the ports, pins and outline are the same, and about 275 cells
-took the place of 105. Software tells the register maps apart by ``ID`` (0x47434C01 for 1.0 and 1.0.1,
+took the place of 105 (run ``mendclean``). Software tells the register maps apart by ``ID`` (0x47434C01 for 1.0 and 1.0.1,
 0x47434C02 for 1.1 and 1.1.1, 0x47434C03 for 1.2 and 1.2.1), but not a mended release from the one before it.
 
 Hand-off views
