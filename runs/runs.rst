@@ -698,6 +698,17 @@ fill; the 20 SRAMs add 25,111.2 um2.
      - 0 (DRC and LVS pass)
      - 98,230, 98,958, 98,956
      - 14,482, 14,570, 14,570
+   * - ``ci26``
+     - f9fda44
+     - CI script on a fresh clone with an empty ``HOME``, alone on the machine: ``make check`` passed in
+       48 min 4 s, lanes function 1,747 s, mend 1,181 s, 1.0 2,860 s, 2.1 755 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records: ``lanes.rst``, ``place.rst``, ``bench.rst``, ``route.rst``, ``signoff.rst``, ``ir.rst``, ``pair.rst``,
 ``liberty.rst``, ``release.rst``, ``eco1.rst``, ``eco2.rst``, ``gcal2.rst``, ``power.rst``, ``apb_reset.rst``,
